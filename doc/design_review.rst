@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+each fault with a case worked through it. A second review of the plan
+followed (rows N1 to N5). The table keeps each failing case, its severity,
+the fix and the test or run that covers it. Bench runs are named by their
+plusargs (``test=...``), and their state is in ``tb/pending`` and the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Packets of several VCs have unrelated first banks, so strict round
+       robin reading loses about 1.5 read slots per 8-cell packet and caps
+       the receive rate near 0.84 flit per cycle.
+     - high
+     - ``nap_rx_read`` takes any complete packet that is the oldest of its
+       VC within its queue, preferring one whose first cell is in the
+       current read bank, with an age limit.
+     - ``test=three_sources`` (three sources on three VCs into one queue,
+       receive rate)
+   * - R2
+     - One credit flit per received packet takes a transmit slot, so two-way
+       full-rate traffic needs 18 cycles for 16 payload flits.
+     - high
+     - Returns ride in data headers to the same peer, and the rest are
+       combined per peer into one credit flit on a count or a time-out.
+     - ``test=workload`` (credit-flit share)
+   * - R3
+     - A data header waited for its table check (about 8 noc_clk cycles)
+       before its packet opened, and the time was never recovered.
+     - high
+     - Packets open at once and the check result is attached when it
+       completes. ``nap_pkt`` looks up a packet's entry as soon as its first
+       word is stored.
+     - ``test=back_to_back``
+   * - R4
+     - 48-byte frames both ways need three table accesses per two clk_div2
+       cycles, and the table does one access a cycle.
+     - medium
+     - A received packet's sequence check and returned credits are one
+       access. Full rate holds from three payload flits, and the rate below
+       that is stated in ``plan.rst``.
+     - ``test=short`` (measured against the stated rate)
+   * - R5
+     - ``RX_DEPTH`` set by cell count alone could fall below the credit loop.
+     - medium
+     - The minimum depth is derived from the loop in ``plan.rst``, and
+       ``RX_DEPTH`` is chosen between it and 12.
+     - ``plan.rst`` derivation, ``test=one_vc``
+   * - R6
+     - With dividers held in reset no divided clock edge occurs in reset, so
+       divided domains leave reset unknown.
+     - high
+     - Divider counters leave reset first. Logic resets follow two clk_div4
+       periods later, at a clk_div4 boundary.
+     - four-state reset simulation (``make reset-sim``)
+   * - R7
+     - ``noc_rst_n`` alone in mid-traffic leaves the router's credit counters
+       stale and the tables' sequence numbers old.
+     - high
+     - Credit counters start at zero, receivers give ``RX_DEPTH`` initial
+       pulses per VC, the NoC resets with the block, and tables are cleared
+       before traffic.
+     - ``test=resets``
+   * - R8
+     - Leaving ``scan_mode`` leaves dividers and slot counters out of phase.
+     - medium
+     - A reset must follow every exit from ``scan_mode``. Per-port clock
+       gates never stop a divider, a slot counter or the reset logic.
+     - ``test=scan_exit``
+   * - R9
+     - The link output budget seemed to cap noc_clk insertion near 385 ps.
+     - none
+     - Port budgets count from the mean clock arrival at the port
+       registers (``at_mean_arrival``).
+     - sign-off timing, insertion-delay script (not run yet)
+   * - R10
+     - A 50 um band leaves too few horizontal tracks beside a slice's
+       macros for the crossbar and register bus.
+     - medium
+     - The band is sized from the full wire count at 80% of the derated
+       tracks (``plan.rst``).
+     - top global route (not run yet)
+   * - R11
+     - A divider bypass multiplexer in ``scan_mode`` skips the divider flop,
+       so divided flops lead noc_clk flops by about 100 ps in ``shift``.
+     - medium
+     - Dividers are clock gates on noc_clk with enables held on in
+       ``scan_mode``, so both modes see the same cells.
+     - skew script in both modes (not run yet)
+   * - N1
+     - The fabric ports run on clk_div4, whose phase depends on when
+       ``noc_rst_n`` was released, and no port gave that phase, so fabric
+       data could change just as clk_div4 captured them.
+     - high
+     - Top output ``div4_sync`` (a noc_clk register) marks the clk_div4
+       phase, with a port budget, and the integration rule makes the fabric
+       align its clock to it.
+     - every bench run aligns its fabric clock to ``div4_sync``; SDC budget
+   * - N2
+     - The header leads the packet but carries the frame-end flag, which
+       is only known at the last beat. Sending early can also deadlock
+       when the fabric waits for data from a peer that waits for credits
+       held behind the open packet.
+     - high
+     - ``nap_pkt`` stores each packet whole and sends the header only when
+       the packet is complete, while the next one fills.
+     - ``test=axi_edges`` (source stopped mid-frame), link model
+       (``make model``)
+   * - N3
+     - ``TKEEP``, ``TDEST`` and ``TID`` were kept once per packet, but legal
+       streams change them between beats.
+     - high
+     - A packet ends after any beat whose ``TKEEP`` is not all ones and
+       before any change of ``TDEST`` or ``TID``. The header carries the
+       last beat's full ``TKEEP``.
+     - ``test=axi_edges``
+   * - N4
+     - Initial link credits are lost when the two ends of a link leave
+       reset at different times.
+     - high
+     - Initial credits are given at a fixed delay from reset release, and
+       the integration rule bounds when the router may give and must count
+       credits.
+     - ``test=resets`` (router at both ends of its window)
+   * - N5
+     - A reset of one cluster with only its adjacent router ports leaves
+       peers without credits and with packets that never end.
+     - high
+     - The integration rule now resets every cluster and the whole NoC
+       together. A lone cluster reset is not supported.
+     - specification only (the bench resets its NoC model with the block)

@@ -1,0 +1,485 @@
+Hamartia-NAP interface
+======================
+
+Hamartia-NAP connects four 512-bit AXI4-Stream fabric ports of an FPGA to four
+NoC links. This note gives everything seen at the top ports and registers:
+port lists, the link protocol, the flit formats, the end-to-end credit rule,
+the stream rules, the register map, resets and the outcome wherever two
+requests can meet on one resource. Sizes and timing figures are derived in
+``plan.rst``.
+
+Clocks and phases
+-----------------
+
+The block has two clock inputs. ``noc_clk`` (1.0 GHz) comes from the NoC
+spine and ``cfg_clk`` (100 MHz) is asynchronous to it. Inside, every port
+partition and the top make ``clk_div2`` (500 MHz) and ``clk_div4``
+(250 MHz) from ``noc_clk`` with clock gates. All five dividers leave reset
+on the same ``noc_clk`` edge, so they are in phase.
+
+The fabric ports are timed to ``clk_div4``. Because the divider's phase
+depends on when ``noc_rst_n`` was released, the block gives the phase at its
+boundary on ``div4_sync``: a ``noc_clk`` register output that is high in
+exactly the ``noc_clk`` cycle that ends with a rising edge of ``clk_div4``.
+The fabric must derive its 250 MHz clock from ``noc_clk`` and align its
+rising edge to the ``noc_clk`` edge that ends a cycle in which ``div4_sync``
+is high. Integration rule: the fabric clock and ``clk_div4`` share that
+edge, and the fabric drives no fabric-port input before it has aligned.
+
+Top ports
+---------
+
+P is 0 to 3. Directions are seen from the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - description
+   * - ``noc_clk``
+     - in
+     -
+     - NoC clock, 1.0 GHz
+   * - ``noc_rst_n``
+     - in
+     - async
+     - NoC-side reset, active low
+   * - ``cfg_clk``
+     - in
+     -
+     - register clock, 100 MHz, asynchronous
+   * - ``cfg_rst_n``
+     - in
+     - async
+     - register-side reset, active low
+   * - ``div4_sync``
+     - out
+     - noc_clk
+     - high in the ``noc_clk`` cycle that ends with a ``clk_div4`` rising edge
+   * - ``link<P>_tx_valid``, ``_tx_vc[1:0]``, ``_tx_tail``, ``_tx_bytes[3:0]``, ``_tx_flit[127:0]``
+     - out
+     - noc_clk
+     - link transmit flit
+   * - ``link<P>_tx_credit[3:0]``
+     - in
+     - noc_clk
+     - one pulse per VC for each router slot freed
+   * - ``link<P>_rx_valid``, ``_rx_vc[1:0]``, ``_rx_tail``, ``_rx_bytes[3:0]``, ``_rx_flit[127:0]``
+     - in
+     - noc_clk
+     - link receive flit
+   * - ``link<P>_rx_credit[3:0]``
+     - out
+     - noc_clk
+     - one pulse per VC for each receive slot freed
+   * - ``fab<P>_s_tvalid``, ``_s_tdata[511:0]``, ``_s_tkeep[63:0]``, ``_s_tlast``, ``_s_tdest[5:0]``, ``_s_tid[7:0]``
+     - in
+     - clk_div4
+     - fabric to NoC stream
+   * - ``fab<P>_s_tready``
+     - out
+     - clk_div4
+     -
+   * - ``fab<P>_m_tvalid``, ``_m_tdata[511:0]``, ``_m_tkeep[63:0]``, ``_m_tlast``, ``_m_tdest[5:0]``, ``_m_tid[7:0]``
+     - out
+     - clk_div4
+     - NoC to fabric stream
+   * - ``fab<P>_m_tready``
+     - in
+     - clk_div4
+     -
+   * - ``reg_req``, ``reg_write``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``
+     - in
+     - cfg_clk
+     - register request
+   * - ``reg_ack``, ``reg_rdata[31:0]``, ``reg_error``
+     - out
+     - cfg_clk
+     - register acknowledge
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - static, noc_clk
+     - test mode and scan shift enable
+   * - ``scan_in[71:0]``, ``scan_out[71:0]``
+     - in, out
+     - noc_clk
+     - scan chains: 16 per port partition (chain 16P to 16P+15), 8 at the top (64 to 71)
+
+The scan chains are stitched by the layout flow. In the RTL ``scan_out`` is
+driven low.
+
+Link protocol
+-------------
+
+A link carries one 128-bit flit per ``noc_clk`` cycle in each direction, on
+four virtual channels (VCs). A flit is transferred in every cycle in which
+``valid`` is high, and carries its VC, a ``tail`` bit and ``bytes``, the
+number of valid bytes in a tail flit less one (15 on every other flit).
+
+Framing is by position. On each VC the first flit after reset, and the first
+flit after a tail flit, is a header flit. A packet is its header and the
+payload flits up to and including the next tail flit on the same VC. Flits
+of different VCs may interleave at any cycle. Flits of one packet are in
+order on their VC. This block's own transmitter sends the flits of a packet
+in consecutive cycles, and sends credit flits only between packets.
+
+VCs 0 to 2 carry data packets. VC 3 carries only single-flit credit packets,
+which the receiver always consumes at once, so a data packet that waits for
+link credit never blocks a credit return.
+
+Link credits
+~~~~~~~~~~~~
+
+Link credits count flits, per VC. The transmitter holds one counter per VC,
+decremented by each flit sent and incremented by each pulse on
+``tx_credit[vc]``. A flit is sent on a VC only while its counter is above
+zero. Both ends start with zero after reset.
+
+This block's receiver has ``RX_DEPTH`` flit slots per VC (8 in this
+implementation). It pulses ``rx_credit[vc]`` once for each flit that leaves
+the slot buffer of that VC, and once for each of the ``RX_DEPTH`` slots
+after reset. The initial pulses are given on all four VCs together, in
+``RX_DEPTH`` consecutive cycles that start 240 ``noc_clk`` cycles after the
+port's logic leaves reset, which is between cycle 250 and cycle 270 after
+``noc_rst_n`` rises. The block counts incoming
+``tx_credit`` pulses from cycle 32 after ``noc_rst_n`` rises, and ignores
+pulses before that.
+
+Integration rule for the adjacent router port: it is reset by the same
+``noc_rst_n`` as this block, it counts credit pulses from cycle 200 after
+``noc_rst_n`` rises at the latest, and it gives its own initial credit
+pulses no earlier than cycle 32 and no later than cycle 1,000. A flit sent
+into this block when its VC has no credit is a protocol error and is lost.
+
+Flit formats
+~~~~~~~~~~~~
+
+A header flit has ``tail`` low, except a credit flit, which is a header and
+a tail at once. ``bytes`` is 15 on both.
+
+.. list-table:: Header flit (data and credit)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 1:0
+     - ``kind``
+     - 1 data, 2 credit; 0 and 3 are invalid
+   * - 13:2
+     - ``dst_route``
+     - NoC route of the receiving port
+   * - 25:14
+     - ``src_route``
+     - NoC route of the sending port (its ``ROUTE`` register)
+   * - 31:26
+     - ``src_index``
+     - the sender's table index for the receiver (the frame's ``TDEST``)
+   * - 37:32
+     - ``dst_index``
+     - the receiver's table index for the sender (the sender's entry field ``remote_index``)
+   * - 40:38
+     - ``queue``
+     - reassembly queue at the receiver (data only)
+   * - 48:41
+     - ``seq``
+     - packet sequence number (data only)
+   * - 56:49
+     - ``tid``
+     - the frame's ``TID`` (data only)
+   * - 57
+     - ``last``
+     - the packet ends its frame (data only)
+   * - 62:58
+     - ``credits``
+     - end-to-end credits returned to the receiver for entry ``dst_index``, 0 to 16
+   * - 63
+     - reserved
+     - zero
+   * - 127:64
+     - ``keep``
+     - ``TKEEP`` of the packet's last beat (data only)
+
+A data packet carries 1 to 16 payload flits, four for each 512-bit beat,
+bytes 16f to 16f+15 of a beat in flit f. The last beat sends flits up to
+and including the one that holds its highest kept byte, and at least one
+flit, so a last beat whose ``TKEEP`` is zero sends one flit of zeros. Every
+other beat of a packet has all of its ``TKEEP`` bits set and sends four
+flits. The tail flit's ``bytes`` is the index within the flit of the highest
+kept byte (0 when the last beat keeps none in that flit). The receiver takes
+``TKEEP`` from the header, so ``bytes`` is informative only.
+
+End-to-end credits
+------------------
+
+End-to-end credits count packets. Each destination table entry holds the
+send credits (0 to 16) that the peer's port has granted. A packet is sent
+only while its entry holds a credit, and sending it takes one. The receiver
+returns one credit to the sender for each packet that leaves its buffer,
+and for each packet that it drops. A returned credit rides in the
+``credits`` field of the next data header to the same peer (same table
+index). Returns that find no such header are combined per peer into one
+credit flit on VC 3, sent between packets when the pending count for that
+peer reaches ``CREDIT_BATCH`` or its oldest return has waited
+``CREDIT_WAIT`` ``clk_div2`` cycles (both in the port's ``CREDIT_CTRL``
+register). Credits added to an entry saturate at 16.
+
+A port can hold 16 packets of 8 cells. Software must grant at most 16
+credits in total to all senders of one port. A data header that finds fewer
+than two free cells in some bank (8 cells in all, two per bank) or no free
+packet slot is counted in ``OVERRUNS`` and its packet is dropped whole.
+
+Sequence numbers: each entry holds the transmit sequence number, copied
+into each header sent and then incremented, and the expected receive
+sequence number. A received data header whose ``seq`` differs from the
+expected number is counted in ``SEQ_ERRORS`` and delivered. In both cases
+the expected number becomes ``seq`` + 1.
+
+AXI4-Stream rules
+-----------------
+
+Both fabric streams follow AXI4-Stream with ``TDATA`` of 64 bytes, ``TKEEP``,
+``TLAST``, a 6-bit ``TDEST`` and an 8-bit ``TID``. ``TSTRB`` and ``TUSER`` are
+not supported. Byte k of a beat is ``TDATA[8k+7:8k]`` and ``TKEEP[k]``.
+
+Transmit (``fab<P>_s``). The block cuts each frame into packets. A packet
+ends after the beat with ``TLAST``, after its fourth beat, after any beat
+whose ``TKEEP`` is not all ones, and before any beat whose ``TDEST`` or
+``TID`` differs from the packet's. Frames of different ``TDEST`` and ``TID``
+may therefore be interleaved beat by beat. ``TDEST`` selects the
+destination table entry. A packet is sent only after its last beat has been
+accepted. A packet whose entry is not valid is dropped and counted in
+``TX_DROPS``. A packet whose entry has no send credit waits, and holds back
+every packet behind it. ``s_tready`` is low while the port is in reset or
+disabled and while the table is being cleared after reset.
+
+Receive (``fab<P>_m``). Each packet is delivered whole, as 1 to 4 beats,
+with ``TDEST`` set to the packet's ``dst_index`` (the receiver's own table
+index for the sender) and ``TID`` from the header. Every beat but the last
+has all ``TKEEP`` bits set. The last beat takes ``TKEEP`` from the header and
+carries ``TLAST`` if the header's ``last`` is set. Bytes that are not kept
+are zero. Packets of different sources may be interleaved on ``m`` between
+packets, never inside one. Packets from one source arrive in the order
+sent. ``m_tvalid`` is low while the port is in reset.
+
+Nothing a fabric can drive is malformed in the AXI4-Stream sense, since
+every combination of ``TKEEP``, ``TLAST``, ``TDEST`` and ``TID`` has a
+defined outcome above. The stream inputs must be stable while ``s_tvalid``
+is high and ``s_tready`` low, as AXI4-Stream requires.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``cfg_clk``. The master
+raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds
+them until the block raises ``reg_ack``. ``reg_rdata`` and ``reg_error`` are
+valid while ``reg_ack`` is high. The master then lowers ``reg_req``, and the
+block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low.
+``reg_addr`` is a word address. ``reg_error`` is set for an address that is
+not mapped, for a write to a read-only register, and for any access to the
+NoC side while that side is in reset or clearing its tables. An access with
+``reg_error`` set has no effect.
+
+.. list-table:: Address map
+   :header-rows: 1
+
+   * - address
+     - block
+   * - 0x000 to 0x0FF
+     - global registers (``cfg_clk``)
+   * - 0x100 + 0x100 P
+     - port P registers
+   * - 0x500 + 0x100 P
+     - port P destination table, two words an entry (0x00 + 2 E low word, 0x01 + 2 E high word)
+
+.. list-table:: Global registers
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4E415001
+     - block identity and version
+   * - 0x01
+     - ``SCRATCH``
+     - RW
+     - 0
+     - no function
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 ``noc_ready``: the NoC side is out of reset and its tables are clear
+
+.. list-table:: Port registers (offset from 0x100 + 0x100 P)
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``CTRL``
+     - RW
+     - 1
+     - bit 0 ``enable``: clocks of the port's datapath run
+   * - 0x01
+     - ``ROUTE``
+     - RW
+     - 0
+     - bits 11:0, this port's own NoC route (``src_route`` of its headers)
+   * - 0x02
+     - ``CREDIT_CTRL``
+     - RW
+     - 0x0080_0002
+     - bits 4:0 ``CREDIT_BATCH`` (1 to 16), bits 31:16 ``CREDIT_WAIT`` in ``clk_div2`` cycles
+   * - 0x03
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 table clear done, bit 1 transmit idle, bit 2 receive idle
+   * - 0x04
+     - ``TX_PACKETS``
+     - RO
+     - 0
+     - data packets sent
+   * - 0x05
+     - ``RX_PACKETS``
+     - RO
+     - 0
+     - data packets delivered to the fabric
+   * - 0x06
+     - ``TX_DROPS``
+     - RO
+     - 0
+     - packets dropped for an invalid entry
+   * - 0x07
+     - ``OVERRUNS``
+     - RO
+     - 0
+     - received packets dropped for want of cells
+   * - 0x08
+     - ``SEQ_ERRORS``
+     - RO
+     - 0
+     - received data headers out of sequence
+   * - 0x09
+     - ``BAD_HEADERS``
+     - RO
+     - 0
+     - received packets dropped for an invalid ``kind``
+   * - 0x0A
+     - ``CREDIT_FLITS``
+     - RO
+     - 0
+     - credit flits sent
+
+Counters are 32 bits, wrap, and clear only at reset.
+
+.. list-table:: Destination table entry (64 bits, index E = 0 to 63)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - ``valid``
+     - entry in use
+   * - 12:1
+     - ``route``
+     - NoC route of the peer port
+   * - 14:13
+     - ``vc``
+     - VC of data packets to the peer, 0 to 2
+   * - 17:15
+     - ``queue``
+     - reassembly queue at the peer
+   * - 23:18
+     - ``remote_index``
+     - the peer's table index for this port
+   * - 28:24
+     - ``credits``
+     - send credits, 0 to 16
+   * - 36:29
+     - ``tx_seq``
+     - next transmit sequence number
+   * - 44:37
+     - ``rx_seq``
+     - expected receive sequence number
+   * - 63:45
+     - reserved
+     - zero on read
+
+The low word is bits 31:0 and the high word bits 63:32. A write of one word
+leaves the other unchanged.
+
+Where requests meet
+-------------------
+
+- A register access to a table entry and traffic on the same entry are
+  applied one after the other, each as a whole read-modify-write, in the
+  order in which the port's table controller takes them. No update is
+  lost. The order between the two is free.
+- A register write of ``credits`` replaces the count, including credits
+  returned in the same cycle by traffic if the write is taken after them.
+- End-to-end credit returns and data to the same peer on one link: a return
+  pending when a data header to that peer is built rides in that header.
+  A return that arrives later waits for the next header or a credit flit.
+  The order of credit flits relative to data packets is free.
+- Link credit pulses and flits on one VC in the same cycle: the counter
+  adds the pulse and subtracts the flit, so both count.
+- A packet received on a VC and one sent on the same port use separate
+  buffers and do not meet, except at the table.
+- Two received packets that complete in the same cycle join their queues
+  in VC order, lowest first.
+- A reset during a transfer: the transfer is lost, see the next section.
+
+Resets
+------
+
+Both resets are asynchronous at the pins, active low, and synchronised
+inside. Flip-flops have synchronous resets, so ``noc_clk`` must run while
+``noc_rst_n`` is low. ``noc_rst_n`` must be low for at least 4 ``noc_clk``
+cycles and ``cfg_rst_n`` for at least 3 ``cfg_clk`` cycles.
+
+``noc_rst_n`` resets the NoC side: all four ports, their dividers, the top
+divider and the NoC side of the register port. Packets held in the block
+are discarded. The link transmit counters start at zero and the receivers
+give their initial credits as described above. The four destination tables
+are cleared, one entry per ``clk_div2`` cycle, before the ports accept
+traffic: ``s_tready`` rises, and the initial credits start, only then.
+While the NoC side is in reset or clearing, ``STATUS.noc_ready`` reads 0
+and any register access to the NoC side ends with ``reg_error``. An access
+that was waiting for the NoC side when the reset came also ends with
+``reg_error``.
+
+Integration rule: ``noc_rst_n`` resets every cluster of the NoC and the
+whole NoC, with every packet in flight, at once. Resetting one cluster
+alone is not supported, because its peers would keep credits for buffers
+that no longer exist and open packets whose tails would never come.
+
+``cfg_rst_n`` resets the register side only: the global registers and the
+register port's state. An access in progress is abandoned, with no
+acknowledge. If its request had already been passed to the NoC side, that
+side completes it. The register port takes no new request until that access
+has finished. While ``cfg_rst_n`` is low, ``reg_ack`` is low.
+
+A reset must follow every exit from ``scan_mode``, because scan shift
+leaves the dividers and slot counters out of phase.
+
+Test
+----
+
+``scan_mode`` high holds every divider's clock gates open, so that all
+``noc_clk``-derived clocks carry ``noc_clk``, and clocks the register side
+from ``noc_clk`` instead of ``cfg_clk``. ``scan_en`` high selects the scan
+path of every flip-flop and opens every datapath clock gate. Scan shift runs
+at 100 MHz on ``noc_clk``.

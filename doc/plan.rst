@@ -1,0 +1,419 @@
+Hamartia-NAP plan
+=================
+
+Hamartia-NAP is one NoC access cluster of a large FPGA, in ASAP7 at a
+1.0 GHz NoC clock. It holds four identical port partitions (``nap_port``,
+instances ``u_port0`` to ``u_port3``) and a top (``nap_top``) that owns the
+shared reassembly buffer, the four destination tables, the top divider, the
+reset controller and the register port. Each port turns a 512-bit
+AXI4-Stream from the fabric into 128-bit NoC flits and turns received flits
+back into whole 512-bit packets. This note is the specification of the
+design, with its floorplan and clocking. What is seen at the ports is in
+``interface.rst``.
+
+Data flow
+---------
+
+Transmit, inside ``nap_port``:
+
+- ``nap_tx_ingress`` (clk_div4) registers the stream behind a skid buffer.
+- ``nap_tx_narrow`` turns each beat into two 256-bit words at clk_div2. A
+  last beat whose upper half holds no flit to send gives one word.
+- ``nap_pkt`` (clk_div2) cuts packets by the rules of ``interface.rst``,
+  stores each packet whole in a word store, looks up its ``TDEST`` entry in
+  the destination table as soon as the packet's first word arrives, and
+  releases the packet with its header only when it is complete and the
+  lookup has granted a credit. The next packet fills while this one drains.
+- ``nap_tx_serial`` turns the header and words into 128-bit flits at
+  noc_clk.
+- ``nap_link_tx`` (noc_clk) holds the link credit counters, decides each
+  flit in one noc_clk cycle from registered counters and registered
+  ``tx_credit``, inserts pending end-to-end credit returns into data
+  headers and sends combined credit flits.
+
+Receive, inside ``nap_port``:
+
+- ``nap_link_rx`` (noc_clk) registers the link, decodes headers at once,
+  writes payload flits into one ``RX_DEPTH``-flit buffer per VC and returns
+  one link credit per flit that leaves the buffer. A credit flit becomes a
+  table update. A data header opens its packet on its VC at once and starts
+  its table access, whose result is attached to the packet when it
+  completes.
+- ``nap_rx_place`` (clk_div2) moves one 256-bit word (two flits of one
+  packet, or its tail flit) per cycle to the buffer, bank-sequentially: cell
+  k of a packet lies in bank (b0 + k) mod 4, and the first cell may take any
+  bank.
+- ``nap_rsm`` (clk_div2) keeps the free rows of the port in each bank, the
+  open packet of each VC, each packet's descriptor with its rows, and the
+  eight reassembly queues. It reserves two rows in each bank for each open
+  packet.
+- ``nap_rx_read`` (clk_div2) reads one cell per read slot. Between packets
+  it takes a complete packet that is the oldest of its VC within its queue,
+  preferring one whose first cell lies in the current read bank, with an
+  age limit. It asks ``nap_link_tx`` to return one end-to-end credit for
+  each packet that leaves, or is dropped.
+- ``nap_rx_widen`` (clk_div4) pairs words into 512-bit beats.
+
+Shared units: ``nap_tbl_ctl`` (clk_div2) owns the table's ports and does
+every access as one read-modify-write with a bypass of writes in flight.
+``nap_port_regs`` holds the port's registers. ``nap_clkdiv`` makes the
+divided clocks, the slot and the logic reset.
+
+At the top: ``nap_buf_slice`` (four) holds bits 64s+63 to 64s of all four
+banks, one ``fakeregfile_128x64`` per bank, with its write and read
+multiplexers. ``nap_tbl_ram`` (four) wraps a ``fakeregfile_64x64``.
+``nap_regport`` (cfg_clk) holds the global registers and passes other
+accesses to the NoC side. ``nap_rst_ctl`` synchronises both resets.
+
+Every SRAM, clock gate, clock multiplexer and synchroniser is behind a
+wrapper: ``nap_buf_ram``, ``nap_tbl_ram``, ``nap_clk_gate``, ``nap_clk_mux``
+and ``nap_sync``.
+
+Clocks, phases and slots
+------------------------
+
+``nap_clkdiv`` holds a 3-bit counter ``phase`` on noc_clk. Two clock gates
+(``nap_clk_gate``) on noc_clk pass a pulse when ``phase[0]`` is 1
+(``clk_div2``) and when ``phase[1:0]`` is 3 (``clk_div4``), so both divided
+clocks rise at the noc_clk edge where ``phase`` wraps to an even value, and
+``clk_div4`` at the edge where ``phase[1:0]`` wraps to 0. The slot is
+``phase[2:1]``: it is constant through a clk_div2 cycle and advances by one
+each clk_div2 cycle. In ``scan_mode`` both gate enables are held at 1.
+
+Every unit in every partition and at the top sees the same ``phase`` in the
+same cycle, because the five counters leave reset on the same edge.
+
+``nap_clkdiv`` also gives ``mid``, high while ``phase[0]`` is 0: a noc_clk
+register enabled by ``mid`` loads at the edge in the middle of a clk_div2
+cycle.
+
+Partition to top
+~~~~~~~~~~~~~~~~
+
+Every partition register that talks to the top (buffer, table, register
+bus) is a noc_clk register enabled by ``mid``. It takes the value that a
+clk_div2 register launched at the start of the cycle, and its partner at the
+top is a clk_div2 register (or a macro pin) that captures it 1 ns later at
+the next clk_div2 edge. In the other direction the top's clk_div2 register
+is captured by the partition's ``mid`` register 1 ns after it launches, and
+the partition's clk_div2 logic takes it 1 ns after that. Seen in clk_div2
+cycles, each crossing costs the same one cycle as a direct clk_div2 path,
+and each half has 1 ns for setup and zero cycles for hold. The timing view
+of the partition therefore carries checks against its ``noc_clk`` pin only.
+
+Slots at the buffer
+~~~~~~~~~~~~~~~~~~~
+
+The buffer has four banks of 256 bits by 128 rows. Port p owns rows 32p to
+32p + 31 of every bank, so it has 128 cells of 32 bytes. The partition
+addresses a row within its own 32, and the top adds p. Slots are counted at
+the partition's clk_div2 request registers, whose outputs the ``mid``
+registers pass to the pins. Combinational logic that fills a request
+register during slot t makes the request of slot t + 1.
+
+- A write request held in the request register during slot t goes to bank
+  (p + t) mod 4. The top's slice register holds it during slot t + 1 and
+  the macro writes it at the end of that slot, so during top slot u the
+  macro of bank b is written by port (b - u + 1) mod 4.
+- A read request held during slot t reads bank (p + t + 2) mod 4. The
+  slice register holds it during t + 1, the macro reads at the end of
+  t + 1, the slice output register holds the data during t + 3 and the read
+  multiplexer passes them to ``buf_rd_data`` in that slot. So during top
+  slot u the macro of bank b is addressed by port (b - u - 1) mod 4, and the
+  read multiplexer gives port p the output register of bank (p + u - 1)
+  mod 4. The partition's ``mid`` input register holds the data from the
+  middle of slot t + 3, so a clk_div2 register loads them at its end.
+
+The read path is: partition ``mid`` register, top slice register, macro
+(registered read), top slice register, read multiplexer, partition ``mid``
+register. A read therefore reaches the partition's logic 4 clk_div2 cycles
+after its request, inside the architecture's bound of 6 after its bank
+slot.
+
+Table ports
+~~~~~~~~~~~
+
+The table macro of port p is clocked by the top's ``clk_div2``. Its pins
+are driven by the partition's ``mid`` registers directly. A read held in
+``nap_tbl_ctl``'s request register during cycle n is taken by the macro at
+the end of cycle n, and its data are held in a clk_div2 register of
+``nap_tbl_ctl`` during cycle n + 2. A write held during cycle n is in the
+array at the end of cycle n, so a read held during cycle n + 1 returns the
+new data. A read and a write of one entry held in the same cycle return the
+old data. ``nap_tbl_ctl`` bypasses every write not yet in the array.
+
+Register bus
+~~~~~~~~~~~~
+
+``nap_regport`` reaches each partition on a register bus in the top's
+clk_div2 domain. A one-cycle ``rbus_req`` to one port carries
+``rbus_write``, ``rbus_addr[8:0]`` (bit 8 selects the table, bits 7:0 the
+register or the table word) and ``rbus_wdata``. The port answers with a
+one-cycle ``rbus_ack``, ``rbus_rdata`` and ``rbus_error`` some cycles later.
+One access is outstanding at a time.
+
+Resets
+------
+
+``nap_rst_ctl`` synchronises ``noc_rst_n`` on noc_clk (two stages) and sends
+it, active high, through three further noc_clk registers to each partition
+and to the top divider, the same number on every path. In each
+``nap_clkdiv`` the ``phase`` counter is reset by that signal directly, so
+the five counters leave reset on one edge. The logic reset (``rst``) stays
+asserted for 8 more noc_clk cycles (two clk_div4 periods) and is released
+at the edge where ``phase`` wraps to 0, the start of a clk_div4 cycle.
+Every divided domain so sees at least two of its own edges in reset.
+
+``cfg_rst_n`` is synchronised on the register clock (two stages).
+
+Unit interfaces
+---------------
+
+Signals are active high. A request with ``valid`` and ``ready`` transfers
+in a cycle where both are high. All units of one partition see the same
+``phase``, ``slot``, ``mid`` and ``rst`` from its ``nap_clkdiv``.
+
+``nap_port`` pins
+~~~~~~~~~~~~~~~~~
+
+The partition's own ports, besides ``noc_clk``, ``scan_mode``,
+``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - dir
+     - edge
+   * - reset
+     - ``rst_in`` (the top's delayed, synchronised reset, active high)
+     - in
+     - north
+   * - identity
+     - ``port_id[1:0]`` (tied at the top)
+     - in
+     - north
+   * - link
+     - ``link_tx_*``, ``link_tx_credit[3:0]``, ``link_rx_*``, ``link_rx_credit[3:0]``, as at the top without the port number
+     - both
+     - north
+   * - fabric
+     - ``fab_s_*``, ``fab_m_*``, as at the top without the port number
+     - both
+     - south
+   * - buffer
+     - ``buf_wr_en``, ``buf_wr_row[4:0]``, ``buf_wr_data[255:0]``, ``buf_rd_en``, ``buf_rd_row[4:0]`` out; ``buf_rd_data[255:0]`` in
+     - both
+     - north, by slice
+   * - table
+     - ``tbl_rd_en``, ``tbl_rd_addr[5:0]``, ``tbl_wr_en``, ``tbl_wr_addr[5:0]``, ``tbl_wr_data[63:0]`` out; ``tbl_rd_data[63:0]`` in
+     - both
+     - north
+   * - register bus
+     - ``rbus_req``, ``rbus_write``, ``rbus_addr[8:0]``, ``rbus_wdata[31:0]`` in; ``rbus_ack``, ``rbus_rdata[31:0]``, ``rbus_error`` out
+     - both
+     - north
+   * - status
+     - ``port_ready`` (table clear done), noc_clk register
+     - out
+     - north
+
+Table requests (clk_div2, into ``nap_tbl_ctl``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each requester has ``*_valid``, ``*_ready`` and an index, and receives a
+one-cycle ``*_done`` with its result. The controller takes at most one
+request a cycle, in the priority order of the table, and keeps the order of
+each requester's own requests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requester
+     - request fields
+     - modify
+     - result
+   * - receive (``rxt_``), from ``nap_link_rx``
+     - ``kind`` (0 data header, 1 credit flit), ``index[5:0]``, ``seq[7:0]``, ``credits[4:0]``, ``tag[3:0]``
+     - credits += ``credits`` (saturating at 16); for data, compare ``rx_seq`` with ``seq``, then ``rx_seq`` = ``seq`` + 1
+     - ``done_tag``, ``seq_ok``
+   * - transmit (``txl_``), from ``nap_pkt``
+     - ``index[5:0]``
+     - if ``valid`` and ``credits`` > 0: credits -= 1, ``tx_seq`` += 1
+     - ``status`` (0 granted, 1 invalid entry, 2 no credit), ``route``, ``vc``, ``queue``, ``remote_index``, ``seq`` (the value before the increment)
+   * - credit flit (``cfl_``), from ``nap_link_tx``
+     - ``index[5:0]``
+     - none
+     - ``entry_valid``, ``route``, ``remote_index``
+   * - register (``rgt_``), from ``nap_port_regs``
+     - ``write``, ``index[5:0]``, ``half``, ``wdata[31:0]``
+     - for a write, replace word ``half``
+     - ``rdata[31:0]``
+
+Priority: clear after reset, then receive, transmit, credit flit and
+register, with the register request taken at least once every 8 cycles in
+which it waits.
+
+Other internal interfaces
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- End-to-end returns, ``nap_rx_read`` to ``nap_link_tx``: ``e2e_valid`` and
+  ``e2e_index[5:0]``, one clk_div2 cycle each, never refused. ``nap_link_tx``
+  takes each once, with a ``mid``-enabled register.
+- Counter events to ``nap_port_regs``: one-cycle pulses ``ev_tx_packet``,
+  ``ev_tx_drop`` (clk_div2, ``nap_pkt``), ``ev_credit_flit`` (noc_clk,
+  ``nap_link_tx``, taken with ``mid``), ``ev_rx_packet`` (clk_div2,
+  ``nap_rx_read``), ``ev_overrun``, ``ev_bad_header`` (clk_div2, receive
+  side) and ``ev_seq_error`` (clk_div2, ``nap_tbl_ctl``).
+- From ``nap_port_regs``: ``cfg_enable``, ``cfg_route[11:0]``,
+  ``cfg_credit_batch[4:0]``, ``cfg_credit_wait[15:0]``, all clk_div2
+  registers.
+- ``scrub_done`` from ``nap_tbl_ctl`` (clk_div2 register): the table is
+  clear. ``s_tready`` stays low and ``nap_link_rx`` gives no initial credits
+  until it is set.
+
+Datapath clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Each partition gates the datapath copies of its three clocks with
+``cfg_enable`` (``nap_clk_gate``, test enable on ``scan_en``). The dividers,
+``nap_tbl_ctl``, ``nap_port_regs``, the reset logic and the ``mid`` boundary
+registers of the table and register bus run on the free clocks.
+
+Sizes and margins
+-----------------
+
+Credit loop and ``RX_DEPTH``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A VC runs at full rate only if its ring holds every flit that can be in
+flight between the moment a slot is freed and the moment the flit that the
+freed credit allows arrives. Counted in noc_clk cycles from the clk_div2
+edge at which ``nap_rx_place`` takes a flit from the ring:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - pending count to the ``rx_credit`` output register
+     - 1
+   * - router's credit input register
+     - 1
+   * - router's send decision to its output register
+     - 1
+   * - ``nap_link_rx`` input register
+     - 1
+   * - ring write, seen by the clk_div2 head logic
+     - 1 to 2
+   * - wait for the next clk_div2 edge and the second flit of the word
+     - 1 to 2
+   * - loop
+     - 6 to 8
+
+We take a router port with one register at each end, as an adjacent router
+has. At one flit per cycle a ring of depth D keeps the VC busy only if
+D >= loop, so the minimum is 8. On several VCs the link is shared and each
+VC needs less. ``RX_DEPTH`` is 8, the smallest depth that covers the loop;
+``runs/`` records why no deeper ring was chosen.
+
+Link rate for short packets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet of n payload flits takes n + 1 link cycles, which is (n + 1) / 2
+clk_div2 cycles. With both directions of a port busy, each packet sent and
+each packet received costs one table access, and the table does one access
+a clk_div2 cycle. Full rate needs 4 / (n + 1) <= 1 access per cycle, so it
+holds from n = 3. Below that the table sets the rate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - payload flits n
+     - link flits per cycle, both ways busy
+     - link flits per cycle, one way
+   * - 1
+     - 0.50
+     - 1.00
+   * - 2
+     - 0.75
+     - 1.00
+   * - 3 or more
+     - 1.00
+     - 1.00
+
+Credit flits and register accesses also take table accesses, so the short
+packet rates are upper bounds.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+``noc_rst_n`` passes a two-stage synchroniser, so a low pulse of 4
+noc_clk cycles is always seen. The block then stretches the reset itself:
+the synchronised reset reaches every divider through three registers, the
+logic reset is held 8 cycles more (two clk_div4 periods, so every divided
+domain sees two of its edges in reset) and released at the next clk_div4
+boundary (up to 3 cycles). Every control flip-flop is reset synchronously
+in that window, and data registers are qualified by reset valid bits. The
+tables are then cleared in 64 clk_div2 cycles (128 noc_clk cycles). The
+register side sees ``noc_ready`` low for at least the clearing time, far
+longer than its two-stage synchroniser on the 10 ns clock needs, so a
+register access waiting across a NoC reset always ends with ``reg_error``.
+
+``cfg_rst_n`` passes a two-stage synchroniser on the register clock and
+must be low for 3 of its cycles. The register side's handshake with the NoC
+side is four-phase, so a register-side reset at any point of an access
+leaves the NoC side to finish it, and the register side waits for its
+acknowledge to fall before it passes a new request.
+
+Band height
+~~~~~~~~~~~
+
+Bit slicing leaves about 1,024 data wires crossing the centre of the band
+(ports 0 and 1 reaching slices 2 and 3, and the reverse), about 1,100 with
+addresses, enables and the register bus. Only M5 to M7 pass over a macro,
+so beside the 33.6 um macros (35.6 um with halos) the wires use M2, M4 and
+M6 (about 53 usable tracks per um after the grid) and over the macros M6
+only (about 13 tracks per um). The router derates tracks to 75% and we
+allow 80% of the rest:
+
+0.75 x 0.8 x ((H - 35.6) x 53 + 35.6 x 13) >= 1,100, so H >= 61 um.
+
+The band is 62 um high.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition pins
+     - top budget
+     - top wiring and logic
+     - partition budget
+   * - ``link_*``
+     - 400 ps outside the top
+     - about 50 ps of wire
+     - 450 ps, noc_clk
+   * - ``fab_*``
+     - 2.0 ns outside the top
+     - about 100 ps of wire and buffer
+     - 2.1 ns, clk_div4
+   * - ``buf_*``, ``tbl_*``, ``rbus_*``, ``rst_in``, ``port_ready``
+     - 1 ns between a partition ``mid`` register and a top clk_div2 register
+     - top register or macro (218 ps clock to output) and wires
+     - 500 ps, noc_clk
+
+IR drop
+~~~~~~~
+
+The static drop limit of 3% a rail is shared between the levels, because
+their drops add: 1.5% inside the partition (its grid from its M6 pins down)
+and 1.5% at the top (from the top's feed points to the partitions' M6 pins
+and the macros), taking 3 mW per buffer macro and 1.5 mW per table macro.
+
+Partition size
+~~~~~~~~~~~~~~
+
+Counted at the first synthesis, see ``runs/``.
