@@ -277,8 +277,8 @@ raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds
 them until the block raises ``reg_ack``. ``reg_rdata`` and ``reg_error`` are
 valid while ``reg_ack`` is high. The master then lowers ``reg_req``, and the
 block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low.
-``reg_addr`` is a word address. ``reg_error`` is set for an address that is
-not mapped, for a write to a read-only register, and for any access to the
+``reg_addr`` is a word address. Addresses from 0x900 up are not mapped.
+``reg_error`` is set for an address that is not mapped, for a write to a read-only register, and for any access to the
 NoC side while that side is in reset or clearing its tables. An access with
 ``reg_error`` set has no effect.
 
@@ -330,7 +330,9 @@ NoC side while that side is in reset or clearing its tables. An access with
      - ``CTRL``
      - RW
      - 1
-     - bit 0 ``enable``: clocks of the port's datapath run
+     - bit 0 ``enable``: clocks of the port's datapath run. The change takes
+       effect at the next clk_div4 edge. Software clears it only while
+       ``STATUS`` shows transmit and receive idle and no traffic is offered.
    * - 0x01
      - ``ROUTE``
      - RW
@@ -419,7 +421,10 @@ Counters are 32 bits, wrap, and clear only at reset.
      - zero on read
 
 The low word is bits 31:0 and the high word bits 63:32. A write of one word
-leaves the other unchanged.
+leaves the other unchanged, and reserved bits are written as zero. A
+register write of ``credits`` is taken as written (software writes 0 to 16).
+A read returns the entry as it was before any update taken in the same
+access.
 
 Where requests meet
 -------------------
@@ -469,8 +474,10 @@ that no longer exist and open packets whose tails would never come.
 ``cfg_rst_n`` resets the register side only: the global registers and the
 register port's state. An access in progress is abandoned, with no
 acknowledge. If its request had already been passed to the NoC side, that
-side completes it. The register port takes no new request until that access
-has finished. While ``cfg_rst_n`` is low, ``reg_ack`` is low.
+side completes it, and the register port passes no new NoC-side request
+until that access has finished (global registers are answered at once).
+``reg_ack`` is low from the third register-clock edge after ``cfg_rst_n``
+falls until the reset has ended.
 
 A reset must follow every exit from ``scan_mode``, because scan shift
 leaves the dividers and slot counters out of phase.
