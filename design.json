@@ -65,7 +65,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=rate",
+   "+test=short",
+   "+test=corners",
+   "+test=noc",
+   "+test=overrun",
+   "+test=collide",
+   "+test=reset_noc",
+   "+test=reset_cfg",
+   "+test=reset_both",
+   "+test=scan",
+   "+test=regs"
   ],
   "timescale": "1ns/1ps"
  },

@@ -227,9 +227,19 @@ peer reaches ``CREDIT_BATCH`` or its oldest return has waited
 register). Credits added to an entry saturate at 16.
 
 A port can hold 16 packets of 8 cells. Software must grant at most 16
-credits in total to all senders of one port. A data header that finds fewer
-than two free cells in some bank (8 cells in all, two per bank) or no free
-packet slot is counted in ``OVERRUNS`` and its packet is dropped whole.
+credits in total to all senders of one port. A data header that finds no
+free packet slot (each slot holds two cells in every bank) is counted in
+``OVERRUNS`` and its packet is dropped whole. The credits that its header
+returns are still applied, its end-to-end credit is returned to the sender,
+and its ``seq`` leaves the expected number unchanged, so the next packet
+from that sender is counted in ``SEQ_ERRORS``.
+
+Packets that break the link protocol are dropped up to their tail and
+counted in ``BAD_HEADERS``: a header of ``kind`` 0 or 3, a data header on
+VC 3, and a data header that is its own tail. A credit flit whose
+``tail`` is low has its credits applied, and the flits after it up to the
+next tail are dropped. A data packet of more than 16 payload flits is cut
+after its sixteenth and delivered as four beats.
 
 Sequence numbers: each entry holds the transmit sequence number, copied
 into each header sent and then incremented, and the expected receive
@@ -262,7 +272,8 @@ has all ``TKEEP`` bits set. The last beat takes ``TKEEP`` from the header and
 carries ``TLAST`` if the header's ``last`` is set. Bytes that are not kept
 are zero. Packets of different sources may be interleaved on ``m`` between
 packets, never inside one. Packets from one source arrive in the order
-sent. ``m_tvalid`` is low while the port is in reset.
+sent. The block delivers the packets of each VC in the order in which they
+arrived, which keeps every reassembly queue and every source in order. ``m_tvalid`` is low while the port is in reset.
 
 Nothing a fabric can drive is malformed in the AXI4-Stream sense, since
 every combination of ``TKEEP``, ``TLAST``, ``TDEST`` and ``TID`` has a

@@ -20,7 +20,8 @@ Transmit, inside ``nap_port``:
 - ``nap_tx_narrow`` turns each beat into two 256-bit words at clk_div2. A
   last beat whose upper half holds no flit to send gives one word.
 - ``nap_pkt`` (clk_div2) cuts packets by the rules of ``interface.rst``,
-  stores each packet whole in a word store, looks up its ``TDEST`` entry in
+  stores each packet whole in a store of 10 words (the next 8-word packet
+  and the 2 words of the draining one that are still held), looks up its ``TDEST`` entry in
   the destination table as soon as the packet's first word arrives, and
   releases the packet with its header only when it is complete and the
   lookup has granted a credit. The next packet fills while this one drains.
@@ -29,7 +30,10 @@ Transmit, inside ``nap_port``:
 - ``nap_link_tx`` (noc_clk) holds the link credit counters, decides each
   flit in one noc_clk cycle from registered counters and registered
   ``tx_credit``, inserts pending end-to-end credit returns into data
-  headers and sends combined credit flits.
+  headers and sends combined credit flits. Pending returns are kept in 16
+  slots, one per peer with returns pending, which is exact because a port
+  grants at most 16 credits in all. Returns are put into a header when it
+  enters the serialiser's header queue.
 
 Receive, inside ``nap_port``:
 
@@ -43,14 +47,20 @@ Receive, inside ``nap_port``:
   packet, or its tail flit) per cycle to the buffer, bank-sequentially: cell
   k of a packet lies in bank (b0 + k) mod 4, and the first cell may take any
   bank.
-- ``nap_rsm`` (clk_div2) keeps the free rows of the port in each bank, the
-  open packet of each VC, each packet's descriptor with its rows, and the
-  eight reassembly queues. It reserves two rows in each bank for each open
-  packet.
+- ``nap_rsm`` (clk_div2) keeps 16 packet descriptors, the open packet of
+  each VC and the order of complete packets. Descriptor d owns rows 2d and
+  2d + 1 of every bank, and cell k of its packet goes to row 2d + k[2] of
+  its bank. That is exactly the reservation of two rows per bank for each
+  open packet, so no free-row list is needed, and a packet finds room
+  whenever a descriptor is free.
 - ``nap_rx_read`` (clk_div2) reads one cell per read slot. Between packets
-  it takes a complete packet that is the oldest of its VC within its queue,
-  preferring one whose first cell lies in the current read bank, with an
-  age limit. It asks ``nap_link_tx`` to return one end-to-end credit for
+  it takes the oldest complete packet of a VC whose table access is done,
+  preferring one whose first cell lies in the current read bank. A VC head
+  that has waited 16 cycles blocks other starts until it goes. Packets of
+  one VC arrive whole and in order, so taking the oldest of each VC keeps
+  every queue and every source in order and never holds back a packet that
+  the queue rule would let pass. The fabric output is one stream, so the
+  eight queue numbers order the packets and select nothing else. It asks ``nap_link_tx`` to return one end-to-end credit for
   each packet that leaves, or is dropped.
 - ``nap_rx_widen`` (clk_div4) pairs words into 512-bit beats.
 
@@ -64,6 +74,10 @@ banks, one ``fakeregfile_128x64`` per bank, with its write and read
 multiplexers. ``nap_tbl_ram`` (four) wraps a ``fakeregfile_64x64``.
 ``nap_regport`` (cfg_clk) holds the global registers and passes other
 accesses to the NoC side. ``nap_rst_ctl`` synchronises both resets.
+
+Wide storage rows of the transmit path (the packet store, skid and hold
+registers, serialiser queues) are loaded through their own clock gates
+rather than enable multiplexers, because ASAP7 has no enable flip-flop.
 
 Every SRAM, clock gate, clock multiplexer and synchroniser is behind a
 wrapper: ``nap_buf_ram``, ``nap_tbl_ram``, ``nap_clk_gate``, ``nap_clk_mux``

@@ -1,0 +1,2673 @@
+`timescale 1ns/1ps
+
+module nap_top_tb;
+  import nap_tb_pkg::*;
+
+  // CHECK GROUPS
+
+  localparam int G_CLOCK = 0;
+  localparam int G_LINK = 1;
+  localparam int G_LCREDIT = 2;
+  localparam int G_HEADER = 3;
+  localparam int G_PAYLOAD = 4;
+  localparam int G_E2E = 5;
+  localparam int G_DELIVERY = 6;
+  localparam int G_AXI = 7;
+  localparam int G_COUNTER = 8;
+  localparam int G_TABLE = 9;
+  localparam int G_REGISTER = 10;
+  localparam int G_RESET = 11;
+  localparam int G_DRAIN = 12;
+  localparam int NGROUPS = 13;
+
+  int    group_checks [NGROUPS];
+  int    group_fails [NGROUPS];
+  string group_name [NGROUPS];
+  int    errors;
+  bit    stop_request;
+  int    N4;                  // loop bounds set at run time, so the compiler does not unroll
+  int    N8;
+  int    N64;
+  int    n_groups;
+
+`define CHECK(G, C, MSG) begin group_checks[G]++; if (!(C)) begin group_fails[G]++; report_error($sformatf MSG); end end
+
+  // PINS
+
+  logic         noc_clk;
+  logic         cfg_clk;
+  logic         noc_rst_n;
+  logic         cfg_rst_n;
+  wire          div4_sync;
+
+  wire  [3:0]   tx_valid;
+  wire  [1:0]   tx_vc [4];
+  wire  [3:0]   tx_tail;
+  wire  [3:0]   tx_bytes [4];
+  wire  [127:0] tx_flit [4];
+  logic [3:0]   tx_credit [4];
+  logic [3:0]   rx_valid;
+  logic [1:0]   rx_vc [4];
+  logic [3:0]   rx_tail;
+  logic [3:0]   rx_bytes [4];
+  logic [127:0] rx_flit [4];
+  wire  [3:0]   rx_credit [4];
+
+  logic [3:0]   s_tvalid;
+  logic [511:0] s_tdata [4];
+  logic [63:0]  s_tkeep [4];
+  logic [3:0]   s_tlast;
+  logic [5:0]   s_tdest [4];
+  logic [7:0]   s_tid [4];
+  wire  [3:0]   s_tready;
+  wire  [3:0]   m_tvalid;
+  wire  [511:0] m_tdata [4];
+  wire  [63:0]  m_tkeep [4];
+  wire  [3:0]   m_tlast;
+  wire  [5:0]   m_tdest [4];
+  wire  [7:0]   m_tid [4];
+  logic [3:0]   m_tready;
+
+  logic         reg_req;
+  logic         reg_write;
+  logic [11:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  wire          reg_ack;
+  wire  [31:0]  reg_rdata;
+  wire          reg_error;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [71:0]  scan_in;
+  wire  [71:0]  scan_out;
+
+
+  // RUN CONTROL
+
+  string       test;
+  int unsigned seed;
+  real         period_ns;
+  longint      cyc;                 // noc_clk edges since start
+  longint      rise_cyc;            // edge count when noc_rst_n last rose
+  longint      watchdog_cycles;
+  bit          judge;               // outputs are judged once a reset has acted
+  bit          random_drive;        // random input activity before the first reset
+  bit          finishing;
+
+  localparam int QUIET_AFTER_RISE = 16;
+  localparam logic [11:0] VIRTUAL_ROUTE = 12'h7F0;
+  localparam int VIRTUAL_INDEX = 60;         // entry for packets made by the NoC model
+  localparam int BAD_INDEX = 61;             // dst_index of injected bad headers
+  localparam int VIRTUAL_REMOTE = 50;
+
+  // CONFIGURATION MIRROR
+
+  logic [11:0] route_cfg [4];
+  entry_t      tbl [4][64];
+  bit          credit_unsure [4][64];        // credits rewritten while packets flow
+  int          credit_batch [4];
+  int          credit_wait [4];
+  logic [7:0]  tx_seq_next [4][64];          // next seq seen on the link per entry
+  bit          seq_write_pending [4][64];    // a register write of tx_seq may land
+  logic [7:0]  seq_write_value [4][64];
+  logic [7:0]  seq_write_mask [4][64];
+
+  // END-TO-END ACCOUNTING
+
+  longint returns_in_headers;
+  longint returns_in_flits;
+  int arrived [4][64];       // data headers that reached port p for its entry
+  int arrived_bad [4][64];   // bad-kind headers that reached port p naming the entry
+  int returned [4][64];      // credits port p has sent back for its entry
+
+  // EXPECTED COUNTERS
+
+  int exp_tx_packets [4];
+  int exp_rx_packets [4];
+  int exp_tx_drops [4];
+  int exp_overruns [4];
+  int exp_seq_errors [4];
+  int exp_bad_headers [4];
+  int exp_credit_flits [4];
+
+  // PACKETS
+
+  tb_packet pool [$];
+  int       exptx [4][$];           // cut packets not yet seen on the link, in order
+  int       expq [4][64][$];        // packets forwarded to port p per dst_index
+  int       expvc [4][4][$];        // the same per VC, in arrival order
+  int       exp_deliveries [4];
+  bit       overrun_mode [4];       // receiver may drop whole packets
+  bit       credit_timing [4];      // check credit flits against CREDIT_CTRL
+  int       dropped [4];
+
+  // NOC MODEL
+  // Sources 0-3 are the block's transmit links, 4-7 inject into outputs 0-3.
+
+  nflit_t   inbuf [8][4][$];
+  int       owner [4][4];           // source holding output VC, -1 free
+  bit       sinking [8][4];         // packet at head goes to the virtual peer or nowhere
+  int       claim_rr [4][4];
+  int       out_rr [4];
+  int       tx_avail [4][4];        // credits given to the block minus flits taken
+  int       tx_pend [4][4];         // credit pulses still to give
+  int       rx_cred [4][4];         // credits counted from the block's rx_credit
+  longint   init_credit_at;         // edge after rise that starts our initial pulses
+  int       router_latency;
+  longint   rx_first_credit [4];
+  int       rx_init_left [4];
+
+  // transmit framing per port and VC
+  bit       txo_open [4][4];
+  int       txo_pid [4][4];
+  int       txo_index [4][4];
+  bit       txo_data [4];
+  int       txo_vc [4];
+  // receive framing of what we forward
+  int       rxo_pid [4][4];
+  int       rxo_index [4][4];
+  bit       rxo_data [4][4];
+
+  // next drive values of the link inputs
+  logic [3:0]   nx_rx_valid;
+  logic [1:0]   nx_rx_vc [4];
+  logic [3:0]   nx_rx_tail;
+  logic [3:0]   nx_rx_bytes [4];
+  logic [127:0] nx_rx_flit [4];
+  logic [3:0]   nx_tx_credit [4];
+
+  // FABRIC MODEL
+
+  beat_t    sq [4][$];
+  beat_t    s_cur [4];
+  bit       s_have [4];
+  int       s_gap_pct [4];
+  int       m_stall_pct [4];
+  bit       m_block [4];
+  bit       fab_on;
+  logic [3:0] nx_m_tready;
+  int       epoch;
+  // cutting
+  int       cut_beats [4];
+  beat_t    cut_beat [4][4];
+  // receive
+  bit       m_open [4];
+  int       m_pid [4];
+  int       m_index [4];
+  bit       m_was_stalled [4];
+  logic [511:0] m_prev_data [4];
+  logic [63:0]  m_prev_keep [4];
+  logic [5:0]   m_prev_dest [4];
+  logic [7:0]   m_prev_tid [4];
+  logic         m_prev_last [4];
+  longint   m_first_at [4][64][$];  // delivery times of packets whose credit may be pending
+
+  // MEASUREMENT
+
+  bit       meas_on;
+  longint   meas_cycles;
+  longint   meas_tx [4];
+  longint   meas_rx [4];
+  longint   meas_payload;
+  longint   meas_credit;
+  longint   meas_all;
+
+  // REPORTING
+
+  function automatic void report_error(string msg);
+    errors++;
+    $display("ERROR %0.3f ns (edge %0d): %s", $realtime, cyc, msg);
+    if (errors >= 25)
+      stop_request = 1;
+  endfunction
+
+  function automatic void finish_bench();
+    if (finishing)
+      return;
+    finishing = 1;
+    for (int g = 0; g < n_groups; g++)
+      $display("CHECK %-10s %s  %0d checks, %0d failed", group_name[g],
+                 group_fails[g] == 0 ? "ok  " : "FAIL", group_checks[g], group_fails[g]);
+    $display("FIGURE cycles %0d", cyc);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endfunction
+
+  // ROUTES AND INDICES
+
+  function automatic logic [11:0] route_of(int port);
+    case (port)
+      0: return 12'h9A5;
+      1: return 12'h2B6;
+      2: return 12'hE47;
+      default: return 12'h5D8;
+    endcase
+  endfunction
+
+  // port p's table index for peer q
+  function automatic int eidx(int p, int q);
+    return 5 + 9 * q + 2 * p;
+  endfunction
+
+  // output of a route: 0-3 a port, 4 the virtual peer, -1 nowhere
+  function automatic int route_port(logic [11:0] route);
+    for (int p = 0; p < N4; p++)
+      if (route_cfg[p] == route && route != 12'd0)
+        return p;
+    if (route == VIRTUAL_ROUTE)
+      return 4;
+    return -1;
+  endfunction
+
+  function automatic bit quiet();
+    return !judge || !noc_rst_n || scan_mode || (cyc - rise_cyc) < QUIET_AFTER_RISE;
+  endfunction
+
+  function automatic logic [511:0] random_data();
+    logic [511:0] d;
+    for (int w = 0; w < 16; w++)
+      d[32*w +: 32] = $urandom;
+    return d;
+  endfunction
+
+  function automatic logic [63:0] random_keep();
+    logic [63:0] k;
+    k = {$urandom, $urandom};
+    case ($urandom_range(5))
+      0: return KEEP_ALL;
+      1: return 64'd0;
+      2: return KEEP_ALL >> $urandom_range(63, 1);
+      3: return k & (KEEP_ALL >> $urandom_range(63, 0));
+      4: return 64'd1 << $urandom_range(63);
+      default: return k;
+    endcase
+  endfunction
+
+  // MODEL RESET
+
+  task automatic model_reset();
+    epoch++;
+    for (int s = 0; s < N8; s++)
+      for (int v = 0; v < N4; v++) begin
+        inbuf[s][v].delete();
+        sinking[s][v] = 0;
+      end
+    for (int p = 0; p < N4; p++) begin
+      route_cfg[p] = '0;
+      credit_batch[p] = 2;
+      credit_wait[p] = 128;
+      exp_tx_packets[p] = 0;
+      exp_rx_packets[p] = 0;
+      exp_tx_drops[p] = 0;
+      exp_overruns[p] = 0;
+      exp_seq_errors[p] = 0;
+      exp_bad_headers[p] = 0;
+      exp_credit_flits[p] = 0;
+      exptx[p].delete();
+      exp_deliveries[p] = 0;
+      overrun_mode[p] = 0;
+      credit_timing[p] = 0;
+      dropped[p] = 0;
+      out_rr[p] = 0;
+      rx_first_credit[p] = -1;
+      rx_init_left[p] = 0;
+      txo_data[p] = 0;
+      txo_vc[p] = 0;
+      sq[p].delete();
+      s_have[p] = 0;
+      s_cur[p] = '0;
+      cut_beats[p] = 0;
+      m_open[p] = 0;
+      m_pid[p] = -1;
+      m_was_stalled[p] = 0;
+      for (int v = 0; v < N4; v++) begin
+        owner[p][v] = -1;
+        claim_rr[p][v] = 0;
+        tx_avail[p][v] = 0;
+        tx_pend[p][v] = 0;
+        rx_cred[p][v] = 0;
+        txo_open[p][v] = 0;
+        txo_pid[p][v] = -1;
+        txo_index[p][v] = 0;
+        rxo_pid[p][v] = -1;
+        rxo_index[p][v] = 0;
+        rxo_data[p][v] = 0;
+      end
+      for (int e = 0; e < N64; e++) begin
+        tbl[p][e] = '0;
+        credit_unsure[p][e] = 0;
+        tx_seq_next[p][e] = 0;
+        seq_write_pending[p][e] = 0;
+        arrived[p][e] = 0;
+        arrived_bad[p][e] = 0;
+        returned[p][e] = 0;
+        expq[p][e].delete();
+        if (e < 4)
+          expvc[p][e].delete();
+        m_first_at[p][e].delete();
+      end
+    end
+    pool.delete();
+  endtask
+
+  // TRANSMIT SIDE REFERENCE
+
+  // A packet is complete: look up the mirror table and expect it on the link.
+  task automatic emit_packet(int p);
+    tb_packet pk;
+    entry_t   e;
+    int       pid;
+    pk = new();
+    pk.source = p;
+    pk.beats = cut_beats[p];
+    for (int b = 0; b < pk.beats; b++)
+      pk.data[b] = cut_beat[p][b].data;
+    pk.keep = cut_beat[p][pk.beats-1].keep;
+    pk.last = cut_beat[p][pk.beats-1].last;
+    pk.dest = cut_beat[p][0].dest;
+    pk.tid = cut_beat[p][0].tid;
+    pk.finish();
+    cut_beats[p] = 0;
+    e = tbl[p][pk.dest];
+    if (!e.valid) begin
+      exp_tx_drops[p]++;
+      return;
+    end
+    pk.vc = e.vc;
+    pk.header.kind = KIND_DATA;
+    pk.header.dst_route = e.route;
+    pk.header.src_route = route_cfg[p];
+    pk.header.src_index = pk.dest;
+    pk.header.dst_index = e.remote_index;
+    pk.header.queue = e.queue;
+    pk.header.tid = pk.tid;
+    pk.header.last = pk.last;
+    pk.header.keep = pk.keep;
+    pid = pool.size();
+    pool.push_back(pk);
+    exptx[p].push_back(pid);
+  endtask
+
+  // Cutting rules for every beat the block accepts.
+  task automatic s_accept(int p, beat_t b);
+    if (cut_beats[p] > 0 && (b.dest != cut_beat[p][0].dest || b.tid != cut_beat[p][0].tid))
+      emit_packet(p);
+    cut_beat[p][cut_beats[p]] = b;
+    cut_beats[p]++;
+    if (b.last || cut_beats[p] == 4 || b.keep != KEEP_ALL)
+      emit_packet(p);
+  endtask
+
+  // TRANSMIT LINK CHECKS
+
+  task automatic check_seq(int p, int e, logic [7:0] seq);
+    logic [7:0] expect_seq;
+    logic [7:0] after_write;
+    expect_seq = tx_seq_next[p][e];
+    if (seq_write_pending[p][e]) begin
+      after_write = (expect_seq & ~seq_write_mask[p][e]) | (seq_write_value[p][e] & seq_write_mask[p][e]);
+      if (seq == after_write && seq != expect_seq)
+        seq_write_pending[p][e] = 0;
+      `CHECK(G_HEADER, seq == expect_seq || seq == after_write,
+             ("link%0d entry %0d: seq %0d, expected %0d (or %0d after a register write)", p, e, seq, expect_seq, after_write))
+    end else
+      `CHECK(G_HEADER, seq == expect_seq, ("link%0d entry %0d: seq %0d, expected %0d", p, e, seq, expect_seq))
+    tx_seq_next[p][e] = seq + 8'd1;
+  endtask
+
+  task automatic count_return(int p, int e, int credits, string what);
+    returned[p][e] += credits;
+    if (what == "credit flit")
+      returns_in_flits += credits;
+    else
+      returns_in_headers += credits;
+    for (int k = 0; k < credits && m_first_at[p][e].size() > 0; k++)
+      void'(m_first_at[p][e].pop_front());
+    `CHECK(G_E2E, returned[p][e] <= arrived[p][e] + arrived_bad[p][e],
+           ("link%0d %s returns credits for entry %0d: %0d returned, only %0d packets arrived", p, what, e, returned[p][e], arrived[p][e]))
+  endtask
+
+  task automatic tx_data_header(int p, logic [1:0] vc, header_t h, output int pid);
+    tb_packet pk;
+    int e;
+    if (exptx[p].size() == 0) begin
+      report_error($sformatf("link%0d sends a data packet that the fabric did not send (src_index %0d)", p, h.src_index));
+      pid = -1;
+      return;
+    end
+    pid = exptx[p].pop_front();
+    pk = pool[pid];
+    e = pk.dest;
+    group_checks[G_HEADER]++;
+    if (vc != pk.vc || h.dst_route != pk.header.dst_route || h.src_route != pk.header.src_route ||
+        h.src_index != pk.header.src_index || h.dst_index != pk.header.dst_index || h.queue != pk.header.queue ||
+        h.tid != pk.header.tid || h.last != pk.header.last || h.keep != pk.header.keep) begin
+      group_fails[G_HEADER]++;
+      report_error($sformatf("link%0d header mismatch: vc %0d/%0d dst_route %h/%h src_route %h/%h src_index %0d/%0d dst_index %0d/%0d queue %0d/%0d tid %h/%h last %0d/%0d keep %h/%h (seen/expected)",
+                             p, vc, pk.vc, h.dst_route, pk.header.dst_route, h.src_route, pk.header.src_route,
+                             h.src_index, pk.header.src_index, h.dst_index, pk.header.dst_index, h.queue, pk.header.queue,
+                             h.tid, pk.header.tid, h.last, pk.header.last, h.keep, pk.header.keep));
+    end
+    check_seq(p, e, h.seq);
+    pk.header.seq = h.seq;
+    if (!credit_unsure[p][e]) begin
+      `CHECK(G_E2E, tbl[p][e].credits > 0, ("link%0d sends on entry %0d beyond its end-to-end grant", p, e))
+      if (tbl[p][e].credits > 0)
+        tbl[p][e].credits--;
+    end
+    count_return(p, e, h.credits, "data header");
+    exp_tx_packets[p]++;
+  endtask
+
+  task automatic tx_credit_flit(int p, header_t h);
+    int e;
+    e = h.src_index;
+    `CHECK(G_HEADER, tbl[p][e].valid && h.dst_route == tbl[p][e].route && h.src_route == route_cfg[p] &&
+           h.dst_index == tbl[p][e].remote_index,
+           ("link%0d credit flit fields: entry %0d valid %0d dst_route %h/%h src_route %h/%h dst_index %0d/%0d",
+            p, e, tbl[p][e].valid, h.dst_route, tbl[p][e].route, h.src_route, route_cfg[p], h.dst_index, tbl[p][e].remote_index))
+    `CHECK(G_HEADER, h.credits >= 1 && h.credits <= 16, ("link%0d credit flit carries %0d credits", p, h.credits))
+    if (credit_timing[p] && m_first_at[p][e].size() > 0 && h.credits < credit_batch[p])
+      `CHECK(G_E2E, cyc - m_first_at[p][e][0] >= 2 * credit_wait[p] - 40,
+             ("link%0d credit flit with %0d credits (batch %0d) after only %0d cycles (wait %0d clk_div2 cycles)",
+              p, h.credits, credit_batch[p], cyc - m_first_at[p][e][0], credit_wait[p]))
+    count_return(p, e, h.credits, "credit flit");
+    exp_credit_flits[p]++;
+  endtask
+
+  task automatic tx_take_flit(int p, logic [1:0] vc, logic tail, logic [3:0] bytes, logic [127:0] flit);
+    nflit_t   nf;
+    header_t  h;
+    tb_packet pk;
+    int       pid;
+    int       index;
+    bit       tail_expected;
+    logic [127:0] mask;
+    logic [3:0]   bytes_expected;
+
+    `CHECK(G_LCREDIT, tx_avail[p][vc] > 0, ("link%0d sends on VC %0d without link credit", p, vc))
+    if (tx_avail[p][vc] > 0)
+      tx_avail[p][vc]--;
+    if (txo_data[p])
+      `CHECK(G_LINK, vc == txo_vc[p], ("link%0d flit on VC %0d inside a packet on VC %0d", p, vc, txo_vc[p]))
+    if (meas_on) begin
+      meas_tx[p]++;
+      meas_all++;
+    end
+
+    nf.flit = flit;
+    nf.tail = tail;
+    nf.bytes = bytes;
+    nf.at = cyc;
+    nf.head = !txo_open[p][vc];
+    nf.pid = -1;
+
+    if (nf.head) begin
+      h = flit;
+      `CHECK(G_LINK, bytes == 4'd15, ("link%0d header with bytes %0d", p, bytes))
+      `CHECK(G_LINK, !h.reserved, ("link%0d header bit 63 set", p))
+      `CHECK(G_LINK, h.credits <= 16, ("link%0d header carries %0d credits", p, h.credits))
+      `CHECK(G_LINK, route_port(h.dst_route) >= 0, ("link%0d header to unknown route %h", p, h.dst_route))
+      if (h.kind == KIND_DATA) begin
+        `CHECK(G_LINK, vc != 2'd3, ("link%0d data packet on VC 3", p))
+        `CHECK(G_LINK, !tail, ("link%0d data header with tail", p))
+        tx_data_header(p, vc, h, pid);
+        nf.pid = pid;
+        txo_pid[p][vc] = pid;
+        txo_index[p][vc] = 0;
+        if (!tail) begin
+          txo_open[p][vc] = 1;
+          txo_data[p] = 1;
+          txo_vc[p] = vc;
+        end
+      end else if (h.kind == KIND_CREDIT) begin
+        `CHECK(G_LINK, vc == 2'd3 && tail, ("link%0d credit flit on VC %0d tail %0d", p, vc, tail))
+        tx_credit_flit(p, h);
+        if (meas_on)
+          meas_credit++;
+      end else begin
+        report_error($sformatf("link%0d header of kind %0d", p, h.kind));
+        if (!tail) begin
+          txo_open[p][vc] = 1;
+          txo_pid[p][vc] = -1;
+        end
+      end
+      if (vc == 2'd3 && h.kind != KIND_CREDIT)
+        report_error($sformatf("link%0d VC 3 carries a packet of kind %0d", p, h.kind));
+    end else begin
+      pid = txo_pid[p][vc];
+      index = txo_index[p][vc];
+      nf.pid = pid;
+      if (meas_on)
+        meas_payload++;
+      if (pid >= 0) begin
+        pk = pool[pid];
+        `CHECK(G_PAYLOAD, index < pk.flits, ("link%0d packet has more than %0d payload flits", p, pk.flits))
+        if (index < pk.flits) begin
+          mask = pk.flit_kept(index);
+          if (pk.keep == 64'd0 && index == pk.flits - 1)
+            mask = '1;
+          `CHECK(G_PAYLOAD, (flit & mask) == (pk.flit(index) & mask),
+                 ("link%0d payload flit %0d: %h, expected %h (mask %h)", p, index, flit, pk.flit(index), mask))
+          tail_expected = (index == pk.flits - 1);
+          bytes_expected = tail_expected ? tail_bytes(pk.keep) : 4'd15;
+          `CHECK(G_PAYLOAD, tail == tail_expected, ("link%0d payload flit %0d of %0d has tail %0d", p, index, pk.flits, tail))
+          `CHECK(G_PAYLOAD, bytes == bytes_expected, ("link%0d payload flit %0d bytes %0d, expected %0d", p, index, bytes, bytes_expected))
+        end
+      end
+      txo_index[p][vc] = index + 1;
+      if (tail) begin
+        txo_open[p][vc] = 0;
+        if (txo_data[p] && txo_vc[p] == vc)
+          txo_data[p] = 0;
+      end
+    end
+    inbuf[p][vc].push_back(nf);
+  endtask
+
+  // RECEIVE SIDE REFERENCE
+  // Called for every flit forwarded into port o's receiver.
+
+  task automatic rx_forward(int o, int v, nflit_t nf);
+    header_t h;
+    int      index;
+    if (meas_on)
+      meas_rx[o]++;
+    if (nf.head) begin
+      h = nf.flit;
+      index = h.dst_index;
+      rxo_index[o][v] = index;
+      rxo_pid[o][v] = nf.pid;
+      rxo_data[o][v] = 0;
+      if (h.kind == KIND_DATA && v != 3 && !nf.tail) begin
+        rxo_data[o][v] = 1;
+        arrived[o][index]++;
+        tbl[o][index].credits = sat_add(tbl[o][index].credits, h.credits);
+        // a receiver that may drop packets is judged when they are delivered
+        if (!overrun_mode[o]) begin
+          if (h.seq != tbl[o][index].rx_seq)
+            exp_seq_errors[o]++;
+          tbl[o][index].rx_seq = h.seq + 8'd1;
+        end
+      end else if (h.kind == KIND_CREDIT) begin
+        tbl[o][index].credits = sat_add(tbl[o][index].credits, h.credits);
+      end else begin
+        exp_bad_headers[o]++;
+        arrived_bad[o][index]++;
+      end
+    end
+    if (nf.tail && rxo_data[o][v] && rxo_pid[o][v] >= 0) begin
+      expq[o][rxo_index[o][v]].push_back(rxo_pid[o][v]);
+      expvc[o][v].push_back(rxo_pid[o][v]);
+      exp_deliveries[o]++;
+    end
+  endtask
+
+  // FABRIC RECEIVE CHECKS
+
+  function automatic bit beat_matches(tb_packet pk, int b, logic [511:0] data, logic [63:0] keep);
+    return data == pk.data[b] && keep == pk.beat_keep(b);
+  endfunction
+
+  task automatic m_accept(int r);
+    tb_packet pk;
+    int       vc_position;
+    int       index;
+    int       b;
+    int       skip;
+    if (!m_open[r]) begin
+      index = m_tdest[r];
+      if (expq[r][index].size() == 0) begin
+        report_error($sformatf("fab%0d_m delivers a packet with TDEST %0d that was not sent to it", r, index));
+        return;
+      end
+      skip = 0;
+      if (overrun_mode[r]) begin
+        skip = -1;
+        for (int j = 0; j < expq[r][index].size() && skip < 0; j++)
+          if (beat_matches(pool[expq[r][index][j]], 0, m_tdata[r], m_tkeep[r]))
+            skip = j;
+        if (skip < 0)
+          skip = 0;
+      end
+      for (int j = 0; j < skip; j++) begin
+        void'(expq[r][index].pop_front());
+        exp_deliveries[r]--;
+        dropped[r]++;
+      end
+      m_pid[r] = expq[r][index].pop_front();
+      m_index[r] = 0;
+      m_open[r] = 1;
+      pk = pool[m_pid[r]];
+      // a packet after dropped ones from its source finds the expected seq unchanged
+      if (overrun_mode[r]) begin
+        if (pk.header.seq != tbl[r][index].rx_seq)
+          exp_seq_errors[r]++;
+        tbl[r][index].rx_seq = pk.header.seq + 8'd1;
+      end
+      vc_position = -1;
+      for (int j = 0; j < expvc[r][pk.vc].size() && vc_position < 0; j++)
+        if (expvc[r][pk.vc][j] == m_pid[r])
+          vc_position = j;
+      if (!overrun_mode[r])
+        `CHECK(G_DELIVERY, vc_position == 0, ("fab%0d_m delivers a packet of VC %0d out of its arrival order (position %0d)", r, pk.vc, vc_position))
+      if (vc_position >= 0)
+        expvc[r][pk.vc].delete(vc_position);
+      m_first_at[r][index].push_back(cyc);
+    end
+    pk = pool[m_pid[r]];
+    b = m_index[r];
+    `CHECK(G_DELIVERY, m_tdest[r] == pk.header.dst_index && m_tid[r] == pk.tid,
+           ("fab%0d_m beat %0d: TDEST %0d TID %h, expected %0d %h", r, b, m_tdest[r], m_tid[r], pk.header.dst_index, pk.tid))
+    `CHECK(G_DELIVERY, m_tkeep[r] == pk.beat_keep(b), ("fab%0d_m beat %0d of %0d: TKEEP %h, expected %h", r, b, pk.beats, m_tkeep[r], pk.beat_keep(b)))
+    `CHECK(G_DELIVERY, m_tlast[r] == ((b == pk.beats - 1) ? pk.last : 1'b0),
+           ("fab%0d_m beat %0d of %0d: TLAST %0d", r, b, pk.beats, m_tlast[r]))
+    `CHECK(G_DELIVERY, m_tdata[r] == pk.data[b],
+           ("fab%0d_m beat %0d of %0d (TDEST %0d): TDATA %h, expected %h", r, b, pk.beats, m_tdest[r], m_tdata[r], pk.data[b]))
+    if (b == pk.beats - 1) begin
+      m_open[r] = 0;
+      exp_rx_packets[r]++;
+      exp_deliveries[r]--;
+    end else
+      m_index[r] = b + 1;
+  endtask
+
+
+  // NOC EDGE
+
+  bit     popped [8][4];
+  longint div4_last;
+
+  function automatic bit eligible(int s, int v);
+    return inbuf[s][v].size() > 0 && !popped[s][v] && inbuf[s][v][0].at + router_latency <= cyc;
+  endfunction
+
+  function automatic int head_dest(int s, int v);
+    header_t h;
+    if (s >= 4)
+      return s - 4;
+    h = inbuf[s][v][0].flit;
+    return route_port(h.dst_route);
+  endfunction
+
+  task automatic noc_sample();
+    longint since;
+    since = cyc - rise_cyc;
+
+    // divider phase at the boundary
+    if (div4_sync) begin
+      if (div4_last >= 0)
+        `CHECK(G_CLOCK, cyc - div4_last == 4, ("div4_sync high after %0d cycles", cyc - div4_last))
+      div4_last = cyc;
+    end else if (div4_last >= 0)
+      `CHECK(G_CLOCK, cyc - div4_last < 4, ("div4_sync low for %0d cycles", cyc - div4_last))
+
+    // quiet outputs while the NoC side resets and clears its tables
+    if (since < 136) begin
+      `CHECK(G_RESET, s_tready == 4'd0 && m_tvalid == 4'd0 && tx_valid == 4'd0,
+             ("edge %0d after reset: s_tready %b m_tvalid %b tx_valid %b", since, s_tready, m_tvalid, tx_valid))
+    end
+
+    for (int p = 0; p < N4; p++)
+      if (tx_valid[p])
+        tx_take_flit(p, tx_vc[p], tx_tail[p], tx_bytes[p], tx_flit[p]);
+
+    // receiver credits
+    for (int p = 0; p < N4; p++) begin
+      if (rx_credit[p] != 4'd0 && rx_first_credit[p] < 0) begin
+        rx_first_credit[p] = since;
+        `CHECK(G_LCREDIT, since >= 250 && since <= 272, ("link%0d initial credits start %0d cycles after reset", p, since))
+        `CHECK(G_LCREDIT, rx_credit[p] == 4'hF, ("link%0d initial credits on VCs %b only", p, rx_credit[p]))
+        rx_init_left[p] = 7;
+      end else if (rx_init_left[p] > 0) begin
+        `CHECK(G_LCREDIT, rx_credit[p] == 4'hF, ("link%0d initial credit cycle %0d on VCs %b only", p, 8 - rx_init_left[p], rx_credit[p]))
+        rx_init_left[p]--;
+      end
+      for (int v = 0; v < N4; v++)
+        if (rx_credit[p][v]) begin
+          rx_cred[p][v]++;
+          `CHECK(G_LCREDIT, rx_cred[p][v] <= 8, ("link%0d returns more than 8 credits on VC %0d", p, v))
+        end
+    end
+  endtask
+
+  task automatic noc_decide();
+    longint since;
+    nflit_t nf;
+    int     s;
+    int     pick;
+    int     d;
+    header_t h;
+    since = cyc - rise_cyc;
+    for (int x = 0; x < N8; x++)
+      for (int v = 0; v < N4; v++)
+        popped[x][v] = 0;
+
+    // our initial credits
+    if (since >= init_credit_at && since < init_credit_at + 8)
+      for (int p = 0; p < N4; p++)
+        for (int v = 0; v < N4; v++)
+          tx_pend[p][v]++;
+
+    // forward into each receiver
+    for (int o = 0; o < N4; o++) begin
+      nx_rx_valid[o] = 1'b0;
+      for (int v = 0; v < N4; v++)
+        if (owner[o][v] < 0)
+          for (int k = 0; k < N8; k++) begin
+            s = (claim_rr[o][v] + k) % 8;
+            if (owner[o][v] < 0 && eligible(s, v) && inbuf[s][v][0].head && !sinking[s][v] && head_dest(s, v) == o) begin
+              owner[o][v] = s;
+              claim_rr[o][v] = (s + 1) % 8;
+            end
+          end
+      pick = -1;
+      for (int k = 0; k < N4; k++) begin
+        int v;
+        v = (out_rr[o] + k) % 4;
+        if (pick < 0 && owner[o][v] >= 0 && eligible(owner[o][v], v) && rx_cred[o][v] > 0)
+          pick = v;
+      end
+      if (pick >= 0) begin
+        s = owner[o][pick];
+        out_rr[o] = (pick + 1) % 4;
+        nf = inbuf[s][pick].pop_front();
+        popped[s][pick] = 1;
+        rx_cred[o][pick]--;
+        if (s < 4)
+          tx_pend[s][pick]++;
+        nx_rx_valid[o] = 1'b1;
+        nx_rx_vc[o] = 2'(pick);
+        nx_rx_tail[o] = nf.tail;
+        nx_rx_bytes[o] = nf.bytes;
+        nx_rx_flit[o] = nf.flit;
+        rx_forward(o, pick, nf);
+        if (nf.tail)
+          owner[o][pick] = -1;
+      end
+    end
+
+    // packets to the virtual peer, and to no port, leave at once
+    for (int x = 0; x < N4; x++)
+      for (int v = 0; v < N4; v++)
+        if (eligible(x, v)) begin
+          if (!sinking[x][v] && inbuf[x][v][0].head) begin
+            d = head_dest(x, v);
+            if (d < 0 || d == 4)
+              sinking[x][v] = 1;
+          end
+          if (sinking[x][v]) begin
+            nf = inbuf[x][v].pop_front();
+            popped[x][v] = 1;
+            tx_pend[x][v]++;
+            if (nf.tail)
+              sinking[x][v] = 0;
+          end
+        end
+
+    // credit pulses to the block
+    for (int p = 0; p < N4; p++)
+      for (int v = 0; v < N4; v++) begin
+        nx_tx_credit[p][v] = 1'b0;
+        if (tx_pend[p][v] > 0) begin
+          tx_pend[p][v]--;
+          tx_avail[p][v]++;
+          nx_tx_credit[p][v] = 1'b1;
+        end
+      end
+  endtask
+
+  // FABRIC EDGE
+
+  task automatic fabric_edge();
+    for (int p = 0; p < N4; p++) begin
+      if (s_have[p] && s_tready[p]) begin
+        s_accept(p, s_cur[p]);
+        s_have[p] = 0;
+      end
+      if (!s_have[p] && sq[p].size() > 0 && $urandom_range(99) >= s_gap_pct[p]) begin
+        s_cur[p] = sq[p].pop_front();
+        s_have[p] = 1;
+      end
+
+      if (m_was_stalled[p])
+        `CHECK(G_AXI, m_tvalid[p] && m_tdata[p] == m_prev_data[p] && m_tkeep[p] == m_prev_keep[p] &&
+               m_tdest[p] == m_prev_dest[p] && m_tid[p] == m_prev_tid[p] && m_tlast[p] == m_prev_last[p],
+               ("fab%0d_m changes while TVALID is high and TREADY low", p))
+      if (m_tvalid[p] && m_tready[p])
+        m_accept(p);
+      m_was_stalled[p] = m_tvalid[p] && !m_tready[p];
+      m_prev_data[p] = m_tdata[p];
+      m_prev_keep[p] = m_tkeep[p];
+      m_prev_dest[p] = m_tdest[p];
+      m_prev_tid[p] = m_tid[p];
+      m_prev_last[p] = m_tlast[p];
+      nx_m_tready[p] = !m_block[p] && ($urandom_range(99) >= m_stall_pct[p]);
+    end
+  endtask
+
+  // PIN DRIVE
+
+  task automatic drive_pins();
+    for (int p = 0; p < N4; p++) begin
+      if (random_drive) begin
+        tx_credit[p] = 4'($urandom);
+        rx_valid[p] = 1'($urandom);
+        rx_vc[p] = 2'($urandom);
+        rx_tail[p] = 1'($urandom);
+        rx_bytes[p] = 4'($urandom);
+        rx_flit[p] = {$urandom, $urandom, $urandom, $urandom};
+        s_tvalid[p] = 1'($urandom);
+        s_tdata[p] = random_data();
+        s_tkeep[p] = {$urandom, $urandom};
+        s_tlast[p] = 1'($urandom);
+        s_tdest[p] = 6'($urandom);
+        s_tid[p] = 8'($urandom);
+        m_tready[p] = 1'($urandom);
+      end else begin
+        tx_credit[p] = nx_tx_credit[p];
+        rx_valid[p] = nx_rx_valid[p];
+        rx_vc[p] = nx_rx_vc[p];
+        rx_tail[p] = nx_rx_tail[p];
+        rx_bytes[p] = nx_rx_bytes[p];
+        rx_flit[p] = nx_rx_flit[p];
+        s_tvalid[p] = s_have[p];
+        s_tdata[p] = s_cur[p].data;
+        s_tkeep[p] = s_cur[p].keep;
+        s_tlast[p] = s_cur[p].last;
+        s_tdest[p] = s_cur[p].dest;
+        s_tid[p] = s_cur[p].tid;
+        m_tready[p] = nx_m_tready[p];
+      end
+    end
+  endtask
+
+  always @(posedge noc_clk) begin
+    cyc++;
+    if (cyc > watchdog_cycles) begin
+      report_error($sformatf("watchdog: run exceeds %0d cycles", watchdog_cycles));
+      stop_request = 1;
+    end
+    if (stop_request)
+      finish_bench();
+    if (quiet()) begin
+      div4_last = -1;
+      for (int p = 0; p < N4; p++) begin
+        nx_rx_valid[p] = 1'b0;
+        nx_tx_credit[p] = 4'd0;
+      end
+    end else begin
+      noc_sample();
+      if (div4_sync && fab_on)
+        fabric_edge();
+      noc_decide();
+      if (meas_on)
+        meas_cycles++;
+    end
+    #0.1;
+    drive_pins();
+  end
+
+  // REGISTER PORT MONITOR
+
+  logic ack_q;
+  logic req_q;
+  logic rst_q = 1'b1;
+  int   since_fall = 1000;    // cfg_clk edges since cfg_rst_n fell, 1 at the first edge that sees it low
+  logic [31:0] rdata_q;
+  logic error_q;
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n && rst_q)
+      since_fall = 1;
+    else if (since_fall < 1000)
+      since_fall++;
+    if (judge && !scan_mode) begin
+      // reg_ack is low from the third edge after the fall, so the fourth edge sees it low
+      if (since_fall >= 4 && (!cfg_rst_n || since_fall == 4))
+        `CHECK(G_REGISTER, !reg_ack, ("reg_ack high at cfg_clk edge %0d after cfg_rst_n fell", since_fall))
+      if (cfg_rst_n && since_fall > 4) begin
+        if (reg_ack && !ack_q)
+          `CHECK(G_REGISTER, reg_req, ("reg_ack rises without reg_req"))
+        if (!reg_ack && ack_q)
+          `CHECK(G_REGISTER, !req_q || !reg_req, ("reg_ack falls while reg_req is high"))
+        if (reg_ack && ack_q)
+          `CHECK(G_REGISTER, reg_rdata == rdata_q && reg_error == error_q, ("reg_rdata or reg_error change while reg_ack is high"))
+      end
+    end
+    rst_q = cfg_rst_n;
+    ack_q = reg_ack;
+    req_q = reg_req;
+    rdata_q = reg_rdata;
+    error_q = reg_error;
+  end
+
+  // REGISTER MASTER
+
+  bit     reg_busy;
+  bit     cfg_abort;
+  realtime reg_slot_time;
+  longint reg_req_cyc;             // noc edge count when reg_req last rose
+  longint reg_ack_cyc;
+  localparam int REG_TIMEOUT = 300;
+
+  bit          rm_go = 0;
+  bit          rm_done = 0;
+  bit          rm_write;
+  logic [11:0] rm_addr;
+  logic [31:0] rm_wdata;
+  logic [31:0] rm_rdata;
+  bit          rm_error;
+  bit          rm_acked;
+
+  task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit acked);
+    while (reg_busy)
+      @(posedge cfg_clk);
+    reg_busy = 1;
+    rm_write = write;
+    rm_addr = addr;
+    rm_wdata = wdata;
+    rm_done = 0;
+    rm_go = 1;
+    wait (rm_done);
+    rdata = rm_rdata;
+    error = rm_error;
+    acked = rm_acked;
+    reg_busy = 0;
+  endtask
+
+  // one process runs every four-phase transfer
+  initial begin
+    int n;
+    forever begin
+      wait (rm_go);
+      rm_go = 0;
+      if ($realtime != reg_slot_time) begin
+        @(posedge cfg_clk);
+        #1;
+      end
+      rm_rdata = '0;
+      rm_error = 0;
+      rm_acked = 0;
+      reg_write = rm_write;
+      reg_addr = rm_addr;
+      reg_wdata = rm_wdata;
+      reg_req = 1;
+      reg_req_cyc = cyc;
+      n = 0;
+      forever begin
+        @(posedge cfg_clk);
+        if (cfg_abort)
+          break;
+        if (reg_ack) begin
+          rm_acked = 1;
+          rm_rdata = reg_rdata;
+          rm_error = reg_error;
+          reg_ack_cyc = cyc;
+          break;
+        end
+        n++;
+        if (n > REG_TIMEOUT) begin
+          report_error($sformatf("register access to %h gets no acknowledge", rm_addr));
+          break;
+        end
+      end
+      if (!cfg_abort) begin
+        #1;
+        reg_req = 0;
+        if (rm_acked) begin
+          n = 0;
+          forever begin
+            @(posedge cfg_clk);
+            if (cfg_abort || !reg_ack)
+              break;
+            n++;
+            if (n > REG_TIMEOUT) begin
+              report_error($sformatf("reg_ack stays high after the access to %h", rm_addr));
+              break;
+            end
+          end
+        end
+        #1;
+        reg_slot_time = $realtime;
+      end
+      rm_done = 1;
+    end
+  end
+
+  task automatic reg_write_check(logic [11:0] addr, logic [31:0] data, bit expect_error = 0);
+    logic [31:0] rdata;
+    bit error;
+    bit acked;
+    reg_access(1, addr, data, rdata, error, acked);
+    `CHECK(G_REGISTER, acked && error == expect_error, ("write of %h to %h: ack %0d error %0d, expected error %0d", data, addr, acked, error, expect_error))
+  endtask
+
+  task automatic reg_read_check(logic [11:0] addr, output logic [31:0] data, input bit expect_error = 0);
+    bit error;
+    bit acked;
+    reg_access(0, addr, 32'd0, data, error, acked);
+    `CHECK(G_REGISTER, acked && error == expect_error, ("read of %h: ack %0d error %0d, expected error %0d", addr, acked, error, expect_error))
+  endtask
+
+  task automatic reg_expect(int group, logic [11:0] addr, logic [31:0] value, logic [31:0] mask, string what);
+    logic [31:0] data;
+    reg_read_check(addr, data);
+    `CHECK(group, (data & mask) == (value & mask), ("%s (%h) reads %h, expected %h", what, addr, data & mask, value & mask))
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] data;
+    bit error;
+    bit acked;
+    // STATUS follows a NoC reset through two synchronisers, so it is not read too early
+    while (cyc - rise_cyc < 40)
+      @(posedge noc_clk);
+    for (int n = 0; n < 200; n++) begin
+      reg_access(0, REG_STATUS, 32'd0, data, error, acked);
+      `CHECK(G_REGISTER, acked && !error, ("STATUS read fails"))
+      if (data[0])
+        return;
+    end
+    report_error("STATUS.noc_ready never rises");
+  endtask
+
+  // CONFIGURATION
+
+  task automatic write_route(int p, logic [11:0] route);
+    reg_write_check(port_reg(p, PREG_ROUTE), {20'd0, route});
+    route_cfg[p] = route;
+  endtask
+
+  task automatic write_credit_ctrl(int p, int batch, int wait_cycles);
+    reg_write_check(port_reg(p, PREG_CREDIT_CTRL), {16'(wait_cycles), 11'd0, 5'(batch)});
+    credit_batch[p] = batch;
+    credit_wait[p] = wait_cycles;
+  endtask
+
+  task automatic write_entry(int p, int e, entry_t value, bit both);
+    entry_t merged;
+    merged = tbl[p][e];
+    merged[31:0] = value[31:0];
+    if (both)
+      merged[63:32] = value[63:32];
+    merged.reserved = '0;
+    tbl[p][e] = merged;
+    tx_seq_next[p][e] = merged.tx_seq;
+    reg_write_check(table_word(p, e, 0), value[31:0]);
+    if (both)
+      reg_write_check(table_word(p, e, 1), value[63:32]);
+  endtask
+
+  function automatic entry_t make_entry(logic [11:0] route, int vc, int queue, int remote, int credits, int tx_seq, int rx_seq);
+    entry_t e;
+    e = '0;
+    e.valid = 1'b1;
+    e.route = route;
+    e.vc = 2'(vc);
+    e.queue = 3'(queue);
+    e.remote_index = 6'(remote);
+    e.credits = 5'(credits);
+    e.tx_seq = 8'(tx_seq);
+    e.rx_seq = 8'(rx_seq);
+    return e;
+  endfunction
+
+  // port p's entry for peer q
+  task automatic link_entry(int p, int q, int vc, int queue, int credits, int tx_seq = 0, int rx_seq = 0);
+    write_entry(p, eidx(p, q), make_entry(route_of(q), vc, queue, eidx(q, p), credits, tx_seq, rx_seq), tx_seq != 0 || rx_seq != 0);
+  endtask
+
+  task automatic virtual_entries(int p);
+    write_entry(p, VIRTUAL_INDEX, make_entry(VIRTUAL_ROUTE, 0, 0, VIRTUAL_REMOTE, 0, 0, 0), 0);
+    write_entry(p, BAD_INDEX, make_entry(VIRTUAL_ROUTE, 0, 0, VIRTUAL_REMOTE + 1, 0, 0, 0), 0);
+  endtask
+
+  task automatic all_routes();
+    for (int p = 0; p < N4; p++)
+      write_route(p, route_of(p));
+  endtask
+
+  // RESETS
+
+  task automatic noc_reset(int cycles);
+    @(posedge noc_clk);
+    #0.3;
+    noc_rst_n = 0;
+    model_reset();
+    repeat (cycles)
+      @(posedge noc_clk);
+    #0.3;
+    noc_rst_n = 1;
+    rise_cyc = cyc;
+    init_credit_at = $urandom_range(300, 36);
+  endtask
+
+  // call at a cfg_clk edge plus 1 ns
+  task automatic cfg_reset(int cycles);
+    cfg_abort = 1;
+    cfg_rst_n = 0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    repeat (cycles)
+      @(posedge cfg_clk);
+    #1;
+    cfg_rst_n = 1;
+    cfg_abort = 0;
+    reg_slot_time = $realtime;
+  endtask
+
+  task automatic power_on_body(bit random_start);
+    judge = 0;
+    if (random_start) begin
+      random_drive = 1;
+      reg_req = 1'($urandom);
+      reg_addr = 12'($urandom);
+      scan_in = '0;
+      repeat ($urandom_range(300, 100))
+        @(posedge noc_clk);
+    end
+    @(posedge noc_clk);
+    #0.3;
+    noc_rst_n = 0;
+    cfg_rst_n = 0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    model_reset();
+    random_drive = 0;
+    s_gap_pct = '{default: 0};
+    m_stall_pct = '{default: 0};
+    m_block = '{default: 0};
+    nx_m_tready = 4'hF;
+    repeat (4)
+      @(posedge cfg_clk);
+    @(posedge noc_clk);
+    #0.3;
+    noc_rst_n = 1;
+    rise_cyc = cyc;
+    init_credit_at = (test == "workload") ? 40 : $urandom_range(1000, 36);
+    judge = 1;
+    fab_on = 1;
+    @(posedge cfg_clk);
+    #1;
+    cfg_rst_n = 1;
+    reg_slot_time = $realtime;
+    wait_ready();
+  endtask
+
+
+  // TRAFFIC GENERATORS
+
+  int gen_running;
+  bit gen_stop;
+  bit gen_pause [4];
+
+  task automatic push_beat(int p, int my_epoch, logic [511:0] data, logic [63:0] keep, bit last, logic [5:0] dest, logic [7:0] tid);
+    beat_t b;
+    b.data = data;
+    b.keep = keep;
+    b.last = last;
+    b.dest = dest;
+    b.tid = tid;
+    while (sq[p].size() >= 6 && epoch == my_epoch)
+      @(posedge noc_clk);
+    if (epoch == my_epoch)
+      sq[p].push_back(b);
+  endtask
+
+  task automatic push_frame(int p, int my_epoch, logic [5:0] dest, logic [7:0] tid, int beats, logic [63:0] last_keep, bit tlast);
+    for (int i = 0; i < beats; i++)
+      push_beat(p, my_epoch, random_data(), (i == beats - 1) ? last_keep : KEEP_ALL, tlast && i == beats - 1, dest, tid);
+  endtask
+
+  // steady frames, rotating over up to four destinations
+  task automatic gen_stream(int p, int d0, int d1, int d2, int d3, int ndest, int beats, logic [63:0] last_keep);
+    int my_epoch;
+    int k;
+    int d;
+    my_epoch = epoch;
+    gen_running++;
+    k = 0;
+    while (!gen_stop && epoch == my_epoch) begin
+      while (gen_pause[p] && !gen_stop && epoch == my_epoch)
+        @(posedge noc_clk);
+      case (k % ndest)
+        0: d = d0;
+        1: d = d1;
+        2: d = d2;
+        default: d = d3;
+      endcase
+      push_frame(p, my_epoch, 6'(d), 8'($urandom), beats, last_keep, 1);
+      k++;
+    end
+    gen_running--;
+  endtask
+
+  // frames of every shape the cutting rules name
+  task automatic gen_random(int p, logic [3:0] peers, int invalid_pct, int frames);
+    int my_epoch;
+    int style;
+    int n;
+    int n2;
+    int split;
+    logic [5:0] dest;
+    logic [5:0] dest2;
+    logic [7:0] tid;
+    logic [7:0] tid2;
+    my_epoch = epoch;
+    gen_running++;
+    for (int f = 0; (frames == 0 || f < frames) && !gen_stop && epoch == my_epoch; f++) begin
+      dest = pick_dest(p, peers, invalid_pct);
+      tid = 8'($urandom);
+      style = $urandom_range(99);
+      if (style < 40) begin
+        n = $urandom_range(9, 1);
+        push_frame(p, my_epoch, dest, tid, n, ($urandom_range(1) == 0) ? KEEP_ALL : random_keep(), 1);
+      end else if (style < 55) begin
+        n = $urandom_range(7, 2);
+        split = $urandom_range(n - 2, 0);
+        for (int i = 0; i < n; i++)
+          push_beat(p, my_epoch, random_data(), (i == split) ? random_keep() : (i == n - 1) ? random_keep() : KEEP_ALL,
+                    i == n - 1, dest, tid);
+      end else if (style < 72) begin
+        dest2 = ($urandom_range(1) == 0) ? dest : pick_dest(p, peers, invalid_pct);
+        tid2 = (dest2 == dest) ? tid + 8'd1 : 8'($urandom);
+        n = $urandom_range(5, 1);
+        n2 = $urandom_range(5, 1);
+        for (int i = 0; i < n || i < n2; i++) begin
+          if (i < n)
+            push_beat(p, my_epoch, random_data(), (i == n - 1) ? random_keep() : KEEP_ALL, i == n - 1, dest, tid);
+          if (i < n2)
+            push_beat(p, my_epoch, random_data(), (i == n2 - 1) ? random_keep() : KEEP_ALL, i == n2 - 1, dest2, tid2);
+        end
+      end else if (style < 85) begin
+        // no TLAST: the frame ends where the next beat changes TID
+        n = $urandom_range(6, 1);
+        push_frame(p, my_epoch, dest, tid, n, KEEP_ALL, 0);
+        push_frame(p, my_epoch, dest, tid + 8'd1, $urandom_range(3, 1), random_keep(), 1);
+      end else begin
+        push_frame(p, my_epoch, dest, tid, 1, random_keep(), 1);
+      end
+    end
+    gen_running--;
+  endtask
+
+  function automatic logic [5:0] pick_dest(int p, logic [3:0] peers, int invalid_pct);
+    int q;
+    if ($urandom_range(99) < invalid_pct || peers == 4'd0)
+      return 6'd2;
+    do
+      q = $urandom_range(3);
+    while (!peers[q]);
+    return 6'(eidx(p, q));
+  endfunction
+
+  // NOC MODEL INJECTION
+
+  logic [7:0] virtual_seq [4];
+
+  task automatic inject(int o, int v, header_t h, logic [127:0] payload [16], int flits, logic [3:0] last_bytes, int pid);
+    nflit_t nf;
+    nf.flit = h;
+    nf.tail = (flits == 0);
+    nf.bytes = 4'd15;
+    nf.head = 1;
+    nf.pid = pid;
+    nf.at = cyc;
+    inbuf[4 + o][v].push_back(nf);
+    for (int f = 0; f < flits; f++) begin
+      nf.flit = payload[f];
+      nf.tail = (f == flits - 1);
+      nf.bytes = nf.tail ? last_bytes : 4'd15;
+      nf.head = 0;
+      inbuf[4 + o][v].push_back(nf);
+    end
+  endtask
+
+  // a data packet from the virtual peer; not-kept bytes carry noise on the link
+  task automatic inject_data(int o, bit wrong_seq, int credits);
+    tb_packet pk;
+    header_t  h;
+    logic [127:0] payload [16];
+    logic [511:0] raw [4];
+    int pid;
+    pk = new();
+    pk.source = 4;
+    pk.beats = $urandom_range(4, 1);
+    for (int b = 0; b < N4; b++) begin
+      raw[b] = random_data();
+      pk.data[b] = raw[b];
+    end
+    pk.keep = ($urandom_range(2) == 0) ? KEEP_ALL : random_keep();
+    pk.last = 1'($urandom);
+    pk.tid = 8'($urandom);
+    pk.dest = VIRTUAL_REMOTE;
+    pk.vc = 2'(o % 3);
+    pk.finish();
+    h = '0;
+    h.kind = KIND_DATA;
+    h.dst_route = route_cfg[o];
+    h.src_route = VIRTUAL_ROUTE;
+    h.src_index = VIRTUAL_REMOTE;
+    h.dst_index = VIRTUAL_INDEX;
+    h.queue = 3'd6;
+    h.seq = virtual_seq[o] + (wrong_seq ? 8'($urandom_range(200, 3)) : 8'd0);
+    virtual_seq[o] = h.seq + 8'd1;
+    h.tid = pk.tid;
+    h.last = pk.last;
+    h.credits = 5'(credits);
+    h.keep = pk.keep;
+    pk.header = h;
+    for (int f = 0; f < pk.flits; f++)
+      payload[f] = raw[f / 4][128*(f % 4) +: 128];
+    pid = pool.size();
+    pool.push_back(pk);
+    inject(o, pk.vc, h, payload, pk.flits, 4'($urandom), pid);
+  endtask
+
+  // a credit flit without tail: its credits count, the flits up to the tail are dropped
+  task automatic inject_open_credit(int o, int v, int credits, int flits);
+    header_t h;
+    logic [127:0] payload [16];
+    h = '0;
+    h.kind = KIND_CREDIT;
+    h.dst_route = route_cfg[o];
+    h.src_route = VIRTUAL_ROUTE;
+    h.src_index = VIRTUAL_REMOTE;
+    h.dst_index = VIRTUAL_INDEX;
+    h.credits = 5'(credits);
+    for (int f = 0; f < flits; f++)
+      payload[f] = {$urandom, $urandom, $urandom, $urandom};
+    inject(o, v, h, payload, flits, 4'($urandom), -1);
+  endtask
+
+  // a data packet of more than 16 payload flits keeps its first 16
+  task automatic inject_long(int o, int flits);
+    tb_packet pk;
+    header_t  h;
+    logic [127:0] payload [32];
+    logic [127:0] first [16];
+    nflit_t nf;
+    int pid;
+    pk = new();
+    pk.source = 4;
+    pk.beats = 4;
+    for (int f = 0; f < flits; f++)
+      payload[f] = {$urandom, $urandom, $urandom, $urandom};
+    for (int f = 0; f < 16; f++)
+      pk.data[f / 4][128*(f % 4) +: 128] = payload[f];
+    pk.keep = random_keep();
+    pk.last = 1'($urandom);
+    pk.tid = 8'($urandom);
+    pk.dest = VIRTUAL_REMOTE;
+    pk.vc = 2'(o % 3);
+    pk.finish();
+    h = '0;
+    h.kind = KIND_DATA;
+    h.dst_route = route_cfg[o];
+    h.src_route = VIRTUAL_ROUTE;
+    h.src_index = VIRTUAL_REMOTE;
+    h.dst_index = VIRTUAL_INDEX;
+    h.queue = 3'd6;
+    h.seq = virtual_seq[o];
+    virtual_seq[o] = h.seq + 8'd1;
+    h.tid = pk.tid;
+    h.last = pk.last;
+    h.keep = pk.keep;
+    pk.header = h;
+    pid = pool.size();
+    pool.push_back(pk);
+    for (int f = 0; f < 16; f++)
+      first[f] = payload[f];
+    inject(o, pk.vc, h, first, 16, 4'd15, pid);
+    // the flits beyond 16 follow the packet on its VC, the last with the tail
+    inbuf[4 + o][pk.vc][inbuf[4 + o][pk.vc].size() - 1].tail = 0;
+    for (int f = 16; f < flits; f++) begin
+      nf.flit = payload[f];
+      nf.tail = (f == flits - 1);
+      nf.bytes = 4'd15;
+      nf.head = 0;
+      nf.pid = pid;
+      nf.at = cyc;
+      inbuf[4 + o][pk.vc].push_back(nf);
+    end
+  endtask
+
+  task automatic inject_credit(int o, int credits);
+    header_t h;
+    logic [127:0] payload [16];
+    h = '0;
+    h.kind = KIND_CREDIT;
+    h.dst_route = route_cfg[o];
+    h.src_route = VIRTUAL_ROUTE;
+    h.src_index = VIRTUAL_REMOTE;
+    h.dst_index = VIRTUAL_INDEX;
+    h.credits = 5'(credits);
+    inject(o, 3, h, payload, 0, 4'd15, -1);
+  endtask
+
+  // kind 0 or 3, or a data header on VC 3, or a data header that is its own tail
+  task automatic inject_bad(int o, int v, int flits, bit data_kind = 0);
+    header_t h;
+    logic [127:0] payload [16];
+    h = {$urandom, $urandom, $urandom, $urandom};
+    h.kind = data_kind ? KIND_DATA : ($urandom_range(1) == 0) ? 2'd0 : 2'd3;
+    h.dst_route = route_cfg[o];
+    h.dst_index = BAD_INDEX;
+    h.reserved = 1'b0;
+    for (int f = 0; f < flits; f++)
+      payload[f] = {$urandom, $urandom, $urandom, $urandom};
+    inject(o, v, h, payload, flits, 4'($urandom), -1);
+  endtask
+
+  // DRAIN AND FINAL CHECKS
+
+  function automatic bit traffic_idle();
+    for (int p = 0; p < N4; p++) begin
+      if (sq[p].size() > 0 || s_have[p] || cut_beats[p] > 0 || exptx[p].size() > 0 || txo_data[p])
+        return 0;
+      for (int v = 0; v < N4; v++)
+        if (inbuf[p][v].size() > 0 || inbuf[p + 4][v].size() > 0 || owner[p][v] >= 0)
+          return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit deliveries_done();
+    for (int p = 0; p < N4; p++)
+      if (exp_deliveries[p] > 0 || m_open[p])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_cycles(int n);
+    repeat (n)
+      @(posedge noc_clk);
+  endtask
+
+  task automatic drain_body(string what);
+    int n;
+    int longest_wait;
+    int quiet_edges;
+    gen_stop = 1;
+    n = 0;
+    while ((gen_running > 0 || !traffic_idle()) && n < 40000) begin
+      @(posedge noc_clk);
+      n++;
+    end
+    `CHECK(G_DRAIN, n < 40000, ("%s: traffic does not drain (fabric %0d %0d %0d %0d beats, link %0d %0d %0d %0d packets waiting)",
+           what, sq[0].size() + s_have[0] + cut_beats[0], sq[1].size() + s_have[1] + cut_beats[1],
+           sq[2].size() + s_have[2] + cut_beats[2], sq[3].size() + s_have[3] + cut_beats[3],
+           exptx[0].size(), exptx[1].size(), exptx[2].size(), exptx[3].size()))
+    n = 0;
+    quiet_edges = 0;
+    while (!deliveries_done() && n < 40000 && quiet_edges < 800) begin
+      @(posedge noc_clk);
+      n++;
+      quiet_edges = (m_tvalid == 4'd0) ? quiet_edges + 1 : 0;
+    end
+    for (int p = 0; p < N4; p++)
+      if (overrun_mode[p] && !m_open[p])
+        for (int e = 0; e < N64; e++)
+          while (expq[p][e].size() > 0) begin
+            void'(expq[p][e].pop_front());
+            exp_deliveries[p]--;
+            dropped[p]++;
+          end
+    for (int p = 0; p < N4; p++)
+      if (overrun_mode[p] && !m_open[p])
+        for (int v = 0; v < N4; v++)
+          expvc[p][v].delete();
+    `CHECK(G_DRAIN, deliveries_done(), ("%s: packets not delivered: %0d %0d %0d %0d", what,
+           exp_deliveries[0], exp_deliveries[1], exp_deliveries[2], exp_deliveries[3]))
+    longest_wait = 0;
+    for (int p = 0; p < N4; p++)
+      if (credit_wait[p] > longest_wait)
+        longest_wait = credit_wait[p];
+    wait_cycles(2 * longest_wait + 300);
+    n = 0;
+    while (!traffic_idle() && n < 5000) begin
+      @(posedge noc_clk);
+      n++;
+    end
+    gen_stop = 0;
+    for (int p = 0; p < N4; p++) begin
+      exp_overruns[p] = dropped[p];
+      for (int v = 0; v < N4; v++) begin
+        `CHECK(G_LCREDIT, rx_cred[p][v] == 8, ("%s: link%0d holds back %0d receive credits on VC %0d", what, p, 8 - rx_cred[p][v], v))
+        `CHECK(G_LCREDIT, tx_avail[p][v] + tx_pend[p][v] == 8, ("%s: link%0d transmit credits on VC %0d: %0d", what, p, v, tx_avail[p][v]))
+      end
+      for (int e = 0; e < N64; e++)
+        `CHECK(G_E2E, returned[p][e] >= arrived[p][e] && returned[p][e] <= arrived[p][e] + arrived_bad[p][e],
+               ("%s: port %0d entry %0d: %0d packets arrived, %0d credits returned", what, p, e, arrived[p][e], returned[p][e]))
+    end
+    $display("DRAIN %s done at edge %0d", what, cyc);
+  endtask
+
+  task automatic check_counters(int p, string what);
+    reg_expect(G_COUNTER, port_reg(p, PREG_TX_PACKETS), 32'(exp_tx_packets[p]), '1, $sformatf("%s port %0d TX_PACKETS", what, p));
+    reg_expect(G_COUNTER, port_reg(p, PREG_RX_PACKETS), 32'(exp_rx_packets[p]), '1, $sformatf("%s port %0d RX_PACKETS", what, p));
+    reg_expect(G_COUNTER, port_reg(p, PREG_TX_DROPS), 32'(exp_tx_drops[p]), '1, $sformatf("%s port %0d TX_DROPS", what, p));
+    reg_expect(G_COUNTER, port_reg(p, PREG_OVERRUNS), 32'(exp_overruns[p]), '1, $sformatf("%s port %0d OVERRUNS", what, p));
+    reg_expect(G_COUNTER, port_reg(p, PREG_SEQ_ERRORS), 32'(exp_seq_errors[p]), '1, $sformatf("%s port %0d SEQ_ERRORS", what, p));
+    reg_expect(G_COUNTER, port_reg(p, PREG_BAD_HEADERS), 32'(exp_bad_headers[p]), '1, $sformatf("%s port %0d BAD_HEADERS", what, p));
+    reg_expect(G_COUNTER, port_reg(p, PREG_CREDIT_FLITS), 32'(exp_credit_flits[p]), '1, $sformatf("%s port %0d CREDIT_FLITS", what, p));
+    reg_expect(G_COUNTER, port_reg(p, PREG_STATUS), 32'h7, 32'h7, $sformatf("%s port %0d STATUS", what, p));
+  endtask
+
+  task automatic check_entry(int p, int e, string what);
+    logic [31:0] low;
+    logic [31:0] high;
+    entry_t seen;
+    entry_t expect_entry;
+    entry_t mask;
+    reg_read_check(table_word(p, e, 0), low);
+    reg_read_check(table_word(p, e, 1), high);
+    seen = {high, low};
+    expect_entry = tbl[p][e];
+    expect_entry.tx_seq = tx_seq_next[p][e];
+    mask = '1;
+    if (credit_unsure[p][e])
+      mask.credits = '0;
+    if (e == BAD_INDEX)
+      mask.rx_seq = '0;
+    `CHECK(G_TABLE, (seen & mask) == (expect_entry & mask),
+           ("%s: port %0d entry %0d reads %h, expected %h (mask %h)", what, p, e, seen, expect_entry, mask))
+  endtask
+
+  task automatic check_all_body(string what);
+    for (int p = 0; p < N4; p++) begin
+      check_counters(p, what);
+      for (int e = 0; e < N64; e++)
+        if (tbl[p][e].valid)
+          check_entry(p, e, what);
+    end
+  endtask
+
+  task automatic start_measure();
+    meas_on = 1;
+    meas_cycles = 0;
+    returns_in_headers = 0;
+    returns_in_flits = 0;
+    meas_payload = 0;
+    meas_credit = 0;
+    meas_all = 0;
+    for (int p = 0; p < N4; p++) begin
+      meas_tx[p] = 0;
+      meas_rx[p] = 0;
+    end
+  endtask
+
+  function automatic longint per_kcycle(longint flits);
+    return (flits * 1000) / (meas_cycles > 0 ? meas_cycles : 1);
+  endfunction
+
+  function automatic longint least_tx(logic [3:0] ports);
+    longint least;
+    least = -1;
+    for (int p = 0; p < N4; p++)
+      if (ports[p] && (least < 0 || meas_tx[p] < least))
+        least = meas_tx[p];
+    return per_kcycle(least);
+  endfunction
+
+  function automatic longint least_rx(logic [3:0] ports);
+    longint least;
+    least = -1;
+    for (int p = 0; p < N4; p++)
+      if (ports[p] && (least < 0 || meas_rx[p] < least))
+        least = meas_rx[p];
+    return per_kcycle(least);
+  endfunction
+
+
+  // SETUP STEPS
+
+  task automatic all_to_all_body(int credits, bit random_fields);
+    int seq [4][4];
+    all_routes();
+    for (int p = 0; p < N4; p++)
+      for (int q = 0; q < N4; q++)
+        seq[p][q] = random_fields ? $urandom_range(255) : 0;
+    for (int p = 0; p < N4; p++)
+      for (int q = 0; q < N4; q++)
+        link_entry(p, q, random_fields ? $urandom_range(2) : (p + q) % 3, random_fields ? $urandom_range(7) : p,
+                   credits, seq[p][q], seq[q][p]);
+  endtask
+
+  task automatic start_stream(int p, int d0, int d1, int d2, int d3, int ndest, int beats, logic [63:0] last_keep);
+    fork
+      gen_stream(p, d0, d1, d2, d3, ndest, beats, last_keep);
+    join_none
+    #0;
+  endtask
+
+  task automatic start_random(int p, logic [3:0] peers, int invalid_pct, int frames);
+    fork
+      gen_random(p, peers, invalid_pct, frames);
+    join_none
+    #0;
+  endtask
+
+  task automatic wait_generators();
+    int n;
+    n = 0;
+    while (gen_running > 0 && n < 100000) begin
+      @(posedge noc_clk);
+      n++;
+    end
+  endtask
+
+  task automatic print_rates(string what, logic [3:0] ports);
+    $display("RETURNS %s %0d credits in data headers, %0d in credit flits", what, returns_in_headers, returns_in_flits);
+    $display("RATE %s tx_flits_per_kcycle %0d rx_flits_per_kcycle %0d (over %0d cycles; per port tx %0d %0d %0d %0d rx %0d %0d %0d %0d)",
+             what, least_tx(ports), least_rx(ports), meas_cycles,
+             per_kcycle(meas_tx[0]), per_kcycle(meas_tx[1]), per_kcycle(meas_tx[2]), per_kcycle(meas_tx[3]),
+             per_kcycle(meas_rx[0]), per_kcycle(meas_rx[1]), per_kcycle(meas_rx[2]), per_kcycle(meas_rx[3]));
+  endtask
+
+  // TEST: WORKLOAD
+
+  task automatic test_workload();
+    int credits;
+    int batch;
+    int wait_cycles_cfg;
+    int beats;
+    if (!$value$plusargs("credits=%d", credits))
+      credits = 4;
+    if (!$value$plusargs("batch=%d", batch))
+      batch = 2;
+    if (!$value$plusargs("wait=%d", wait_cycles_cfg))
+      wait_cycles_cfg = 128;
+    if (!$value$plusargs("beats=%d", beats))
+      beats = 12;
+    power_on(0);
+    all_to_all(credits, 0);
+    for (int p = 0; p < N4; p++)
+      write_credit_ctrl(p, batch, wait_cycles_cfg);
+    for (int p = 0; p < N4; p++)
+      start_stream(p, eidx(p, p), eidx(p, (p + 1) % 4), eidx(p, (p + 2) % 4), eidx(p, (p + 3) % 4), 4, beats, KEEP_ALL);
+    wait_cycles(1000);
+    start_measure();
+    wait_cycles(4000);
+    meas_on = 0;
+    $display("FIGURE tx_flits_per_kcycle %0d", least_tx(4'hF));
+    $display("FIGURE rx_flits_per_kcycle %0d", least_rx(4'hF));
+    $display("FIGURE payload_share_pct %0.1f", 100.0 * real'(meas_payload) / real'(meas_all > 0 ? meas_all : 1));
+    $display("FIGURE credit_flit_share_pct %0.1f", 100.0 * real'(meas_credit) / real'(meas_all > 0 ? meas_all : 1));
+    print_rates("workload", 4'hF);
+    drain("workload");
+    check_all("workload");
+  endtask
+
+  // TEST: RATES
+
+  task automatic test_rate();
+    power_on(0);
+    all_routes();
+    // three sources on three VCs into queue 5 of port 0
+    link_entry(1, 0, 0, 5, 5);
+    link_entry(2, 0, 1, 5, 5);
+    link_entry(3, 0, 2, 5, 6);
+    link_entry(0, 1, 2, 0, 16);
+    link_entry(0, 2, 0, 0, 0);
+    link_entry(0, 3, 0, 0, 0);
+    for (int p = 1; p < 4; p++)
+      start_stream(p, eidx(p, 0), 0, 0, 0, 1, 16, KEEP_ALL);
+    wait_cycles(600);
+    start_measure();
+    wait_cycles(2000);
+    meas_on = 0;
+    $display("RATE fanin_rx_flits_per_kcycle %0d", least_rx(4'b0001));
+    print_rates("fanin", 4'b1110);
+    drain("fanin");
+
+    // one source, one VC, back-to-back full packets
+    start_stream(0, eidx(0, 1), 0, 0, 0, 1, 16, KEEP_ALL);
+    wait_cycles(600);
+    start_measure();
+    wait_cycles(2000);
+    meas_on = 0;
+    $display("RATE one_vc_tx_flits_per_kcycle %0d one_vc_rx_flits_per_kcycle %0d", least_tx(4'b0001), least_rx(4'b0010));
+    drain("one VC");
+    check_all("rate");
+  endtask
+
+  // TEST: SHORT PACKETS
+
+  task automatic test_short();
+    int batch;
+    int wait_cycles_cfg;
+    power_on(0);
+    all_routes();
+    if ($value$plusargs("batch=%d", batch) && $value$plusargs("wait=%d", wait_cycles_cfg))
+      for (int p = 0; p < N4; p++)
+        write_credit_ctrl(p, batch, wait_cycles_cfg);
+    for (int p = 0; p < N4; p++)
+      link_entry(p, p ^ 1, $urandom_range(2), $urandom_range(7), 16);
+    for (int n = 1; n <= 3; n++) begin
+      for (int p = 0; p < N4; p++)
+        start_stream(p, eidx(p, p ^ 1), 0, 0, 0, 1, 1, KEEP_ALL >> (64 - 16 * n));
+      wait_cycles(400);
+      start_measure();
+      wait_cycles(1500);
+      meas_on = 0;
+      print_rates($sformatf("short%0d", n), 4'hF);
+      drain($sformatf("short%0d", n));
+    end
+    // sparse keep with the same flit counts
+    for (int p = 0; p < N4; p++)
+      start_random(p, 4'(1 << (p ^ 1)), 0, 40);
+    wait_generators();
+    drain("short random");
+    check_all("short");
+  endtask
+
+  // TEST: AXI CORNERS
+
+  task automatic test_corners();
+    int e23;
+    int e21;
+    power_on(0);
+    all_to_all(4, 1);
+    // one receiver expects a different sequence number
+    e21 = eidx(2, 1);
+    tbl[2][e21].rx_seq = tbl[2][e21].rx_seq + 8'd5;
+    write_entry(2, e21, tbl[2][e21], 1);
+    s_gap_pct = '{20, 10, 30, 0};
+    m_stall_pct = '{30, 0, 50, 20};
+    for (int p = 0; p < N4; p++)
+      start_random(p, 4'hF, 8, 120);
+    wait_generators();
+    drain("corner frames");
+    check_all("corner frames");
+
+    // a packet without send credit holds back every packet behind it
+    e23 = eidx(2, 3);
+    tbl[2][e23].credits = 5'd1;
+    tbl[2][e23].tx_seq = tx_seq_next[2][e23];
+    write_entry(2, e23, tbl[2][e23], 0);
+    m_block[3] = 1;
+    wait_cycles(40);
+    fork
+      begin
+        int my_epoch;
+        my_epoch = epoch;
+        for (int i = 0; i < 6; i++)
+          push_frame(2, my_epoch, 6'(e23), 8'h11, 4, KEEP_ALL, 1);
+        push_frame(2, my_epoch, 6'(eidx(2, 0)), 8'h12, 2, KEEP_ALL, 1);
+      end
+    join_none
+    wait_cycles(1500);
+    `CHECK(G_E2E, sq[2].size() + s_have[2] + exptx[2].size() >= 2 && (sq[2].size() > 0 || s_have[2] ||
+           pool[exptx[2][exptx[2].size() - 1]].dest == 6'(eidx(2, 0))),
+           ("port 2 without send credit: %0d packets held, the packet behind them must wait too", exptx[2].size()))
+    m_block[3] = 0;
+    drain("held packets");
+    tbl[2][e23].credits = 5'd4;
+    tbl[2][e23].tx_seq = tx_seq_next[2][e23];
+    write_entry(2, e23, tbl[2][e23], 0);
+    check_all("held packets");
+  endtask
+
+  // TEST: NOC MODEL INJECTION
+
+  task automatic test_noc();
+    int o;
+    power_on(0);
+    all_routes();
+    link_entry(0, 1, 0, 1, 8);
+    link_entry(1, 0, 1, 2, 8);
+    link_entry(2, 3, 2, 3, 16);
+    link_entry(3, 2, 0, 0, 0);
+    for (int p = 0; p < N4; p++) begin
+      virtual_entries(p);
+      virtual_seq[p] = 0;
+    end
+    write_credit_ctrl(3, 3, 60);
+    write_credit_ctrl(2, 1, 20);
+    credit_timing[3] = 1;
+    credit_timing[2] = 1;
+    m_stall_pct = '{20, 20, 0, 0};
+    start_random(0, 4'b0011, 0, 0);
+    start_random(1, 4'b0011, 0, 0);
+    start_stream(2, eidx(2, 3), 0, 0, 0, 1, 4, KEEP_ALL);
+    for (int i = 0; i < 150; i++) begin
+      wait_cycles($urandom_range(80, 20));
+      o = $urandom_range(3);
+      case ($urandom_range(9))
+        0, 1: inject_data(o, $urandom_range(9) == 0, $urandom_range(2));
+        2: inject_credit(o, $urandom_range(16));
+        3: inject_bad(o, $urandom_range(2), $urandom_range(5, 1));
+        4: inject_bad(o, $urandom_range(2), 0);
+        5: inject_bad(o, 3, $urandom_range(4, 1), 1);
+        6: inject_bad(o, $urandom_range(2), 0, 1);
+        7: inject_open_credit(o, $urandom_range(3), $urandom_range(16), $urandom_range(3, 1));
+        8: inject_long(o, $urandom_range(24, 17));
+        default: begin
+          inject_data(o, 0, 0);
+          inject_bad(o, (o + 1) % 3, 2);
+          inject_data(o, 0, 1);
+        end
+      endcase
+    end
+    drain("injection");
+    check_all("injection");
+  endtask
+
+  // TEST: RECEIVER OUT OF CELLS
+
+  task automatic test_overrun();
+    power_on(0);
+    all_routes();
+    link_entry(1, 0, 0, 0, 8);
+    link_entry(2, 0, 1, 1, 8);
+    link_entry(3, 0, 2, 2, 8);
+    link_entry(0, 1, 0, 0, 8);
+    link_entry(0, 2, 0, 0, 0);
+    link_entry(0, 3, 0, 0, 0);
+    overrun_mode[0] = 1;
+    m_block[0] = 1;
+    for (int p = 1; p < 4; p++)
+      start_stream(p, eidx(p, 0), 0, 0, 0, 1, 4, KEEP_ALL);
+    start_stream(0, eidx(0, 1), 0, 0, 0, 1, 8, KEEP_ALL);
+    wait_cycles(2500);
+    m_block[0] = 0;
+    wait_cycles(800);
+    drain("overrun full packets");
+    `CHECK(G_COUNTER, dropped[0] > 0, ("no packet was dropped at the full receiver"))
+    check_all("overrun full packets");
+
+    // one-cell packets fill the packet slots instead
+    m_block[0] = 1;
+    for (int p = 1; p < 4; p++)
+      start_stream(p, eidx(p, 0), 0, 0, 0, 1, 1, KEEP_ALL >> $urandom_range(63, 16));
+    wait_cycles(2000);
+    m_block[0] = 0;
+    wait_cycles(600);
+    drain("overrun short packets");
+    check_all("overrun short packets");
+  endtask
+
+  // TEST: TABLE WRITES AGAINST TRAFFIC
+
+  task automatic test_collide();
+    int e01;
+    int e10;
+    int last_k;
+    int total;
+    logic [7:0] s;
+    logic [7:0] t;
+    entry_t v;
+    logic [31:0] low;
+    logic [31:0] high;
+    entry_t seen;
+    power_on(0);
+    all_routes();
+    e01 = eidx(0, 1);
+    e10 = eidx(1, 0);
+    link_entry(0, 1, 0, 0, 4, 8'h3C, 8'h90);
+    link_entry(1, 0, 1, 1, 4, 8'h90, 8'h3C);
+    start_stream(0, e01, 0, 0, 0, 1, 1, KEEP_ALL >> 40);
+    start_stream(1, e10, 0, 0, 0, 1, 1, KEEP_ALL >> 20);
+    credit_unsure[0][e01] = 1;
+    total = 4;
+    last_k = 4;
+    for (int i = 0; i < N4; i++) begin
+      wait_cycles(200);
+      // credits and tx_seq[2:0] of the sender's entry, while its receive side is busy
+      gen_pause[0] = 1;
+      while (sq[0].size() > 0 || s_have[0] || cut_beats[0] > 0 || exptx[0].size() > 0)
+        @(posedge noc_clk);
+      last_k = $urandom_range(2);
+      total += last_k;
+      s = tx_seq_next[0][e01] + 8'd4;
+      v = tbl[0][e01];
+      v.credits = 5'(last_k);
+      v.tx_seq = s;
+      seq_write_value[0][e01] = s;
+      seq_write_mask[0][e01] = 8'h07;
+      seq_write_pending[0][e01] = 1;
+      reg_write_check(table_word(0, e01, 0), v[31:0]);
+      tbl[0][e01].credits = 5'(last_k);
+      gen_pause[0] = 0;
+      wait_cycles(200);
+      `CHECK(G_TABLE, !seq_write_pending[0][e01], ("port 0 entry %0d: tx_seq write not seen in the headers", e01))
+      // tx_seq[7:3] and rx_seq of the other side, both in use
+      t = tx_seq_next[1][e10] + 8'd64;
+      v = tbl[1][e10];
+      v.tx_seq = t;
+      v.rx_seq = tbl[1][e10].rx_seq + 8'd128;
+      seq_write_value[1][e10] = t;
+      seq_write_mask[1][e10] = 8'hF8;
+      seq_write_pending[1][e10] = 1;
+      reg_write_check(table_word(1, e10, 1), v[63:32]);
+      exp_seq_errors[1]++;
+      wait_cycles(200);
+      `CHECK(G_TABLE, !seq_write_pending[1][e10], ("port 1 entry %0d: tx_seq write not seen in the headers", e10))
+    end
+    drain("table collisions");
+    reg_read_check(table_word(0, e01, 0), low);
+    reg_read_check(table_word(0, e01, 1), high);
+    seen = {high, low};
+    `CHECK(G_TABLE, seen.credits >= last_k && seen.credits <= last_k + total && seen.credits <= 16,
+           ("port 0 entry %0d holds %0d credits after writing %0d (at most %0d in flight)", e01, seen.credits, last_k, total))
+    tbl[0][e01].credits = seen.credits;
+    check_all("table collisions");
+  endtask
+
+
+  // RESET STEPS
+
+  longint      cfg_edges;
+
+  always @(posedge cfg_clk)
+    cfg_edges++;
+
+  task automatic both_resets();
+    @(posedge cfg_clk);
+    #1;
+    fork
+      noc_reset(4);
+      cfg_reset(3);
+    join
+  endtask
+
+  // the NoC side is fresh: registers at reset values, tables clear, counters zero
+  task automatic check_noc_fresh_body(string what);
+    logic [31:0] d;
+    reg_expect(G_RESET, REG_STATUS, 32'h1, 32'h1, {what, " STATUS.noc_ready"});
+    for (int p = 0; p < N4; p++) begin
+      reg_expect(G_RESET, port_reg(p, PREG_CTRL), 32'h1, 32'h1, $sformatf("%s port %0d CTRL", what, p));
+      reg_expect(G_RESET, port_reg(p, PREG_ROUTE), 32'h0, 32'hFFF, $sformatf("%s port %0d ROUTE", what, p));
+      reg_expect(G_RESET, port_reg(p, PREG_CREDIT_CTRL), CREDIT_CTRL_RESET, 32'hFFFF_001F, $sformatf("%s port %0d CREDIT_CTRL", what, p));
+      reg_expect(G_RESET, port_reg(p, PREG_TX_PACKETS), 32'h0, '1, $sformatf("%s port %0d TX_PACKETS", what, p));
+      reg_expect(G_RESET, port_reg(p, PREG_RX_PACKETS), 32'h0, '1, $sformatf("%s port %0d RX_PACKETS", what, p));
+      for (int q = 0; q < N4; q++) begin
+        reg_expect(G_RESET, table_word(p, eidx(p, q), 0), 32'h0, '1, $sformatf("%s port %0d entry %0d low", what, p, eidx(p, q)));
+        reg_expect(G_RESET, table_word(p, eidx(p, q), 1), 32'h0, '1, $sformatf("%s port %0d entry %0d high", what, p, eidx(p, q)));
+      end
+    end
+  endtask
+
+  // the first access after the NoC side reset finds it clearing
+  task automatic access_after_body(string what);
+    logic [31:0] d;
+    bit err;
+    bit ack;
+    reg_access(0, port_reg($urandom_range(3), PREG_TX_PACKETS), 32'd0, d, err, ack);
+    `CHECK(G_RESET, ack && err, ("%s: NoC side access while clearing: ack %0d error %0d", what, ack, err))
+    // the tables take 128 cycles to clear, so only an early access is sure to find them busy
+    if (cyc - rise_cyc < 100) begin
+      reg_access(0, REG_STATUS, 32'd0, d, err, ack);
+      `CHECK(G_RESET, ack && !err && !d[0], ("%s: STATUS %h %0d cycles after reset, expected noc_ready low", what, d, cyc - rise_cyc))
+    end
+    if (cyc - rise_cyc < 70) begin
+      reg_access(1, port_reg($urandom_range(3), PREG_ROUTE), 32'h123, d, err, ack);
+      `CHECK(G_RESET, ack && err, ("%s: NoC side write while clearing: ack %0d error %0d", what, ack, err))
+    end
+    reg_expect(G_RESET, REG_ID, ID_VALUE, '1, {what, " ID"});
+    wait_ready();
+    check_noc_fresh_body(what);
+  endtask
+
+  // noc_clk cycles from reg_req rising to reg_ack seen
+  task automatic access_length(output int noc_cycles, output int cfg_cycles);
+    logic [31:0] d;
+    longint c0;
+    c0 = cfg_edges;
+    reg_read_check(port_reg(3, PREG_CTRL), d);
+    noc_cycles = int'(reg_ack_cyc - reg_req_cyc);
+    cfg_cycles = int'(cfg_edges - c0);
+    $display("ACCESS one NoC side access takes %0d noc_clk cycles, %0d cfg_clk edges", noc_cycles, cfg_cycles);
+  endtask
+
+  // TEST: NOC RESET
+
+  task automatic test_reset_noc();
+    int sweep_start;
+    int len;
+    int cfg_len;
+    int step;
+    logic [11:0] value;
+    logic [31:0] d;
+    bit err;
+    bit ack;
+    bit write;
+    power_on(1);
+    all_to_all(4, 1);
+    m_stall_pct = '{10, 20, 0, 30};
+    for (int p = 0; p < N4; p++)
+      start_random(p, 4'hF, 5, 0);
+    wait_cycles(700);
+    noc_reset(4);
+    access_after_noc_reset("NoC reset in traffic");
+    all_to_all(4, 1);
+    for (int p = 0; p < N4; p++)
+      start_random(p, 4'hF, 5, 30);
+    wait_generators();
+    drain("after NoC reset");
+    check_all("after NoC reset");
+
+    // reset in each cycle of one NoC side access
+    access_length(len, cfg_len);
+    step = 1;
+    if (!$value$plusargs("sweep_start=%d", sweep_start))
+      sweep_start = 0;
+    for (int k = sweep_start; k <= len + 4; k += step) begin
+      $display("SWEEP NoC reset %0d cycles into an access", k);
+      value = 12'h400 + 12'(k);
+      write_route(2, value);
+      write = k % 4 >= 2;
+      fork
+        reg_access(write, port_reg(2, PREG_ROUTE), 32'h0000_0ABC, d, err, ack);
+        begin
+          wait (reg_req == 1'b1);
+          repeat (k)
+            @(posedge noc_clk);
+          noc_reset(4);
+        end
+      join
+      `CHECK(G_RESET, ack, ("NoC reset %0d cycles into an access: no acknowledge", k))
+      if (!write && ack && !err)
+        `CHECK(G_RESET, d[11:0] == value, ("NoC reset %0d cycles into a read: %h, expected %h or an error", k, d[11:0], value))
+      wait_ready();
+      reg_expect(G_RESET, port_reg(2, PREG_ROUTE), 32'h0, 32'hFFF, $sformatf("ROUTE after a NoC reset %0d cycles into an access", k));
+    end
+    all_to_all(4, 0);
+    for (int p = 0; p < N4; p++)
+      start_random(p, 4'hF, 0, 10);
+    wait_generators();
+    drain("after the NoC reset sweep");
+    check_all("after the NoC reset sweep");
+  endtask
+
+  // TEST: REGISTER SIDE RESET
+
+  task automatic test_reset_cfg();
+    int len;
+    int cfg_len;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] d;
+    logic [11:0] addr;
+    bit err;
+    bit ack;
+    bit acked;
+    power_on(1);
+    all_to_all(4, 0);
+    reg_write_check(REG_SCRATCH, 32'h1234_5678);
+    m_stall_pct = '{20, 0, 20, 0};
+    for (int p = 0; p < 3; p++)
+      start_random(p, 4'b0111, 0, 0);
+    wait_cycles(500);
+    @(posedge cfg_clk);
+    #1;
+    cfg_reset(3);
+    reg_expect(G_RESET, REG_SCRATCH, 32'h0, '1, "SCRATCH in the first cycle after a register side reset");
+    reg_expect(G_RESET, REG_ID, ID_VALUE, '1, "ID after a register side reset");
+    reg_expect(G_RESET, port_reg(0, PREG_ROUTE), 32'(route_of(0)), 32'hFFF, "ROUTE kept through a register side reset");
+
+    // reset in each cycle of one access
+    access_length(len, cfg_len);
+    for (int k = 0; k <= cfg_len + 2; k++) begin
+      $display("SWEEP register side reset %0d cycles into an access", k);
+      if (k % 2 == 0) begin
+        addr = port_reg(3, PREG_ROUTE);
+        old_value = 32'(route_cfg[3]);
+        new_value = 32'h600 + 32'(k);
+      end else begin
+        addr = table_word(3, 40, k % 4 == 1 ? 0 : 1);
+        reg_read_check(addr, old_value);
+        new_value = {$urandom} & 32'h0000_1FFE;
+      end
+      acked = 0;
+      reg_write_check(REG_SCRATCH, 32'hCAFE_0000 + 32'(k));
+      fork
+        begin
+          reg_access(1, addr, new_value, d, err, ack);
+          acked = ack && !err;
+        end
+        begin
+          wait (reg_req == 1'b1);
+          repeat (k)
+            @(posedge cfg_clk);
+          #1;
+          cfg_reset(3);
+        end
+      join
+      reg_read_check(addr, d);
+      `CHECK(G_RESET, (acked && d == new_value) || (!acked && (d == new_value || d == old_value)),
+             ("register side reset %0d cycles into a write of %h to %h: reads %h (old %h, acknowledged %0d)", k, new_value, addr, d, old_value, acked))
+      if (addr == port_reg(3, PREG_ROUTE))
+        route_cfg[3] = d[11:0];
+      reg_expect(G_RESET, REG_SCRATCH, 32'h0, '1, "SCRATCH after a register side reset");
+    end
+    drain("register side resets");
+    check_all("register side resets");
+  endtask
+
+  // TEST: BOTH RESETS
+
+  task automatic test_reset_both();
+    int len;
+    int cfg_len;
+    logic [31:0] d;
+    bit err;
+    bit ack;
+    power_on(1);
+    all_to_all(4, 1);
+    reg_write_check(REG_SCRATCH, 32'h0BAD_F00D);
+    m_stall_pct = '{0, 25, 25, 0};
+    s_gap_pct = '{10, 0, 0, 20};
+    for (int p = 0; p < N4; p++)
+      start_random(p, 4'hF, 5, 0);
+    wait_cycles(900);
+    both_resets();
+    reg_expect(G_RESET, REG_SCRATCH, 32'h0, '1, "SCRATCH in the first cycle after both resets");
+    access_after_noc_reset("both resets in traffic");
+    all_to_all(4, 0);
+    for (int p = 0; p < N4; p++)
+      start_random(p, 4'hF, 0, 25);
+    wait_generators();
+    drain("after both resets");
+    check_all("after both resets");
+
+    // both resets in each cycle of one access
+    access_length(len, cfg_len);
+    for (int k = 0; k <= cfg_len + 2; k++) begin
+      $display("SWEEP both resets %0d cycles into an access", k);
+      write_route(1, 12'h700 + 12'(k));
+      fork
+        reg_access(k % 2, port_reg(1, PREG_ROUTE), 32'h0000_0DEF, d, err, ack);
+        begin
+          wait (reg_req == 1'b1);
+          repeat (k)
+            @(posedge cfg_clk);
+          #1;
+          fork
+            noc_reset(4);
+            cfg_reset(3);
+          join
+        end
+      join
+      reg_access(0, port_reg(1, PREG_ROUTE), 32'd0, d, err, ack);
+      `CHECK(G_RESET, ack && err, ("both resets %0d cycles into an access: next access ack %0d error %0d", k, ack, err))
+      wait_ready();
+      reg_expect(G_RESET, port_reg(1, PREG_ROUTE), 32'h0, 32'hFFF, $sformatf("ROUTE after both resets %0d cycles into an access", k));
+    end
+    all_to_all(4, 1);
+    for (int p = 0; p < N4; p++)
+      start_random(p, 4'hF, 5, 10);
+    wait_generators();
+    drain("after the reset sweep");
+    check_all("after the reset sweep");
+  endtask
+
+  // TEST: SCAN
+
+  task automatic test_scan();
+    power_on(0);
+    all_to_all(4, 0);
+    for (int p = 0; p < N4; p++)
+      start_random(p, 4'hF, 0, 0);
+    wait_cycles(600);
+    for (int round = 0; round < 3; round++) begin
+      judge = 0;
+      model_reset();
+      @(posedge noc_clk);
+      #0.2;
+      scan_mode = 1;
+      for (int n = 0; n < 300; n++) begin
+        @(posedge noc_clk);
+        #0.2;
+        if ($urandom_range(7) == 0)
+          scan_en = ~scan_en;
+        scan_in = {$urandom, $urandom, $urandom};
+      end
+      scan_en = 0;
+      scan_in = '0;
+      @(posedge noc_clk);
+      #0.2;
+      scan_mode = 0;
+      wait_cycles($urandom_range(20, 1));
+      power_on(0);
+      if (round == 2)
+        break;
+      all_to_all(4, 1);
+      for (int p = 0; p < N4; p++)
+        start_random(p, 4'hF, 0, 0);
+      wait_cycles(300);
+    end
+    check_noc_fresh("after scan");
+    all_to_all(4, 1);
+    for (int p = 0; p < N4; p++)
+      start_random(p, 4'hF, 5, 30);
+    wait_generators();
+    drain("after scan");
+    check_all("after scan");
+  endtask
+
+  // TEST: REGISTER MAP
+
+  task automatic test_regs();
+    logic [31:0] d;
+    logic [31:0] pattern;
+    logic [11:0] bad [$];
+    logic [11:0] ro [$];
+    entry_t v;
+    entry_t w;
+    int p;
+    int e;
+    power_on(0);
+    reg_expect(G_REGISTER, REG_ID, ID_VALUE, '1, "ID");
+    reg_expect(G_REGISTER, REG_SCRATCH, 32'h0, '1, "SCRATCH at reset");
+    for (int i = 0; i < N4; i++) begin
+      pattern = (i == 0) ? 32'hFFFF_FFFF : (i == 1) ? 32'h0 : {$urandom};
+      reg_write_check(REG_SCRATCH, pattern);
+      reg_expect(G_REGISTER, REG_SCRATCH, pattern, '1, "SCRATCH");
+    end
+    check_noc_fresh("after power-on");
+    for (int q = 0; q < N4; q++)
+      for (int w = 0; w < 2 * N64; w++)
+        reg_expect(G_TABLE, table_word(q, w / 2, w % 2), 32'h0, '1, $sformatf("port %0d table word %0d after the clear", q, w));
+    for (int q = 0; q < N4; q++)
+      reg_expect(G_REGISTER, port_reg(q, PREG_STATUS), 32'h7, 32'h7, $sformatf("port %0d STATUS", q));
+
+    // unmapped addresses and read-only registers
+    bad = '{12'h003, 12'h0FF, 12'h10B, 12'h1FF, 12'h2C0, 12'h380, 12'h40B, 12'h580, 12'h6FF, 12'h7A0, 12'h880, 12'h900, 12'hABC, 12'hFFF};
+    ro = '{REG_ID, REG_STATUS, port_reg(0, PREG_STATUS), port_reg(1, PREG_TX_PACKETS), port_reg(2, PREG_RX_PACKETS),
+           port_reg(3, PREG_TX_DROPS), port_reg(0, PREG_OVERRUNS), port_reg(1, PREG_SEQ_ERRORS), port_reg(2, PREG_BAD_HEADERS),
+           port_reg(3, PREG_CREDIT_FLITS)};
+    pattern = 32'h600D_CAFE;
+    reg_write_check(REG_SCRATCH, pattern);
+    foreach (bad[i]) begin
+      reg_read_check(bad[i], d, 1);
+      reg_write_check(bad[i], 32'hFFFF_FFFF, 1);
+    end
+    foreach (ro[i])
+      reg_write_check(ro[i], 32'hFFFF_FFFF, 1);
+    reg_expect(G_REGISTER, REG_ID, ID_VALUE, '1, "ID after a refused write");
+    reg_expect(G_REGISTER, REG_SCRATCH, pattern, '1, "SCRATCH after refused accesses");
+    check_noc_fresh("after refused writes");
+
+    // port registers
+    for (int q = 0; q < N4; q++) begin
+      write_route(q, 12'hFFF ^ 12'(q));
+      reg_expect(G_REGISTER, port_reg(q, PREG_ROUTE), 32'hFFF ^ 32'(q), 32'hFFF, "ROUTE");
+      write_credit_ctrl(q, 16, 16'hFFFF);
+      reg_expect(G_REGISTER, port_reg(q, PREG_CREDIT_CTRL), 32'hFFFF_0010, 32'hFFFF_001F, "CREDIT_CTRL");
+      write_credit_ctrl(q, 1, 1);
+      reg_expect(G_REGISTER, port_reg(q, PREG_CREDIT_CTRL), 32'h0001_0001, 32'hFFFF_001F, "CREDIT_CTRL");
+      write_credit_ctrl(q, 2, 128);
+    end
+
+    // table words: reserved bits read zero, one word leaves the other alone
+    for (int i = 0; i < 16; i++) begin
+      p = $urandom_range(3);
+      e = $urandom_range(63);
+      v = {$urandom, $urandom};
+      v.credits = 5'($urandom_range(16));
+      v.vc = 2'($urandom_range(2));
+      v.valid = 1'b0;
+      reg_write_check(table_word(p, e, 0), v[31:0]);
+      reg_write_check(table_word(p, e, 1), v[63:32]);
+      v.reserved = '0;
+      reg_expect(G_TABLE, table_word(p, e, 0), v[31:0], '1, $sformatf("port %0d entry %0d low word", p, e));
+      reg_expect(G_TABLE, table_word(p, e, 1), v[63:32], '1, $sformatf("port %0d entry %0d high word", p, e));
+      w = {$urandom, $urandom};
+      w.credits = 5'($urandom_range(16));
+      w.vc = 2'($urandom_range(2));
+      w.valid = 1'b0;
+      if (i % 2 == 0) begin
+        reg_write_check(table_word(p, e, 0), w[31:0]);
+        v[31:0] = w[31:0];
+      end else begin
+        reg_write_check(table_word(p, e, 1), w[63:32]);
+        v[63:32] = w[63:32];
+      end
+      v.reserved = '0;
+      reg_expect(G_TABLE, table_word(p, e, 0), v[31:0], '1, $sformatf("port %0d entry %0d low word after one word", p, e));
+      reg_expect(G_TABLE, table_word(p, e, 1), v[63:32], '1, $sformatf("port %0d entry %0d high word after one word", p, e));
+      reg_write_check(table_word(p, e, 0), 32'h0);
+      reg_write_check(table_word(p, e, 1), 32'h0);
+    end
+
+    // a disabled port takes nothing
+    all_to_all(4, 0);
+    reg_write_check(port_reg(2, PREG_CTRL), 32'h0);
+    reg_expect(G_REGISTER, port_reg(2, PREG_CTRL), 32'h0, 32'h1, "CTRL after disable");
+    wait_cycles(40);
+    begin
+      int my_epoch;
+      my_epoch = epoch;
+      push_frame(2, my_epoch, 6'(eidx(2, 0)), 8'h21, 3, KEEP_ALL, 1);
+    end
+    for (int n = 0; n < 400; n++) begin
+      @(posedge noc_clk);
+      `CHECK(G_AXI, !s_tready[2], ("fab2_s_tready high while port 2 is disabled"))
+    end
+    reg_write_check(port_reg(2, PREG_CTRL), 32'h1);
+    drain("disabled port");
+
+    // registers under heavy traffic
+    m_stall_pct = '{10, 10, 10, 10};
+    for (int q = 0; q < N4; q++)
+      start_stream(q, eidx(q, (q + 1) % 4), eidx(q, (q + 2) % 4), eidx(q, (q + 3) % 4), eidx(q, q), 4, 1, KEEP_ALL >> 32);
+    for (int i = 0; i < 20; i++) begin
+      pattern = {$urandom};
+      reg_write_check(REG_SCRATCH, pattern);
+      reg_expect(G_REGISTER, REG_SCRATCH, pattern, '1, "SCRATCH under traffic");
+      reg_read_check(port_reg(i % 4, PREG_TX_PACKETS), d);
+      reg_read_check(table_word(i % 4, eidx(i % 4, 0), 1), d);
+    end
+    drain("register traffic");
+    check_all("register map");
+  endtask
+
+  // SERVICE PROCESS
+  // Long sequences run in one process, so that each is compiled once.
+
+  int    svc_kind;
+  string svc_what;
+  int    svc_arg;
+  bit    svc_flag;
+  bit    svc_go = 0;
+  bit    svc_done = 0;
+
+  task automatic service(int kind, string what, int arg, bit flag);
+    svc_kind = kind;
+    svc_what = what;
+    svc_arg = arg;
+    svc_flag = flag;
+    svc_done = 0;
+    svc_go = 1;
+    wait (svc_done);
+  endtask
+
+  task automatic drain(string what);
+    service(1, what, 0, 0);
+  endtask
+
+  task automatic check_all(string what);
+    service(2, what, 0, 0);
+  endtask
+
+  task automatic power_on(bit random_start);
+    service(3, "", 0, random_start);
+  endtask
+
+  task automatic check_noc_fresh(string what);
+    service(4, what, 0, 0);
+  endtask
+
+  task automatic access_after_noc_reset(string what);
+    service(5, what, 0, 0);
+  endtask
+
+  task automatic all_to_all(int credits, bit random_fields);
+    service(6, "", credits, random_fields);
+  endtask
+
+  initial begin
+    forever begin
+      wait (svc_go);
+      svc_go = 0;
+      case (svc_kind)
+        1: drain_body(svc_what);
+        2: check_all_body(svc_what);
+        3: power_on_body(svc_flag);
+        4: check_noc_fresh_body(svc_what);
+        5: access_after_body(svc_what);
+        default: all_to_all_body(svc_arg, svc_flag);
+      endcase
+      svc_done = 1;
+    end
+  end
+
+  // MAIN
+
+  initial begin
+    N4 = 4;
+    N8 = 8;
+    N64 = 64;
+    n_groups = NGROUPS;
+    group_name = '{"clock", "link", "linkcredit", "header", "payload", "e2e", "delivery", "axi", "counter", "table",
+                   "register", "reset", "drain"};
+    for (int g = 0; g < NGROUPS; g++) begin
+      group_checks[g] = 0;
+      group_fails[g] = 0;
+    end
+    errors = 0;
+    stop_request = 0;
+    finishing = 0;
+    cyc = 0;
+    rise_cyc = 0;
+    judge = 0;
+    random_drive = 0;
+    fab_on = 0;
+    epoch = 0;
+    gen_running = 0;
+    gen_stop = 0;
+    gen_pause = '{default: 0};
+    meas_on = 0;
+    meas_cycles = 0;
+    router_latency = 1;
+    init_credit_at = 40;
+    div4_last = -1;
+    reg_busy = 0;
+    cfg_abort = 0;
+    reg_slot_time = -1.0;
+    reg_req_cyc = 0;
+    reg_ack_cyc = 0;
+    cfg_edges = 0;
+    ack_q = 0;
+    req_q = 0;
+    rdata_q = 0;
+    error_q = 0;
+    noc_rst_n = 0;
+    cfg_rst_n = 0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    nx_m_tready = 4'hF;
+    for (int p = 0; p < N4; p++) begin
+      nx_rx_valid[p] = 0;
+      nx_rx_vc[p] = 0;
+      nx_rx_tail[p] = 0;
+      nx_rx_bytes[p] = 0;
+      nx_rx_flit[p] = 0;
+      nx_tx_credit[p] = 0;
+      virtual_seq[p] = 0;
+    end
+    model_reset();
+    drive_pins();
+
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    case (test)
+      "workload": watchdog_cycles = 40000;
+      "rate": watchdog_cycles = 40000;
+      "short": watchdog_cycles = 40000;
+      "reset_noc": watchdog_cycles = 200000;
+      "reset_cfg": watchdog_cycles = 100000;
+      "reset_both": watchdog_cycles = 100000;
+      "regs": watchdog_cycles = 150000;
+      default: watchdog_cycles = 60000;
+    endcase
+    $display("TEST %s seed %0d noc_clk period %0.3f ns", test, seed, period_ns);
+
+    case (test)
+      "workload": test_workload();
+      "rate": test_rate();
+      "short": test_short();
+      "corners": test_corners();
+      "noc": test_noc();
+      "overrun": test_overrun();
+      "collide": test_collide();
+      "reset_noc": test_reset_noc();
+      "reset_cfg": test_reset_cfg();
+      "reset_both": test_reset_both();
+      "scan": test_scan();
+      "regs": test_regs();
+      default: report_error($sformatf("unknown test %s", test));
+    endcase
+    stop_request = 1;
+  end
+
+  // CLOCKS
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    noc_clk = 0;
+    forever #(period_ns / 2.0) noc_clk = ~noc_clk;
+  end
+
+  initial begin
+    cfg_clk = 0;
+    #0.3;
+    forever #5.0 cfg_clk = ~cfg_clk;
+  end
+
+  // DESIGN
+
+  nap_top dut (
+    .noc_clk(noc_clk),
+    .noc_rst_n(noc_rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .div4_sync(div4_sync),
+    .link0_tx_valid(tx_valid[0]),
+    .link0_tx_vc(tx_vc[0]),
+    .link0_tx_tail(tx_tail[0]),
+    .link0_tx_bytes(tx_bytes[0]),
+    .link0_tx_flit(tx_flit[0]),
+    .link0_tx_credit(tx_credit[0]),
+    .link0_rx_valid(rx_valid[0]),
+    .link0_rx_vc(rx_vc[0]),
+    .link0_rx_tail(rx_tail[0]),
+    .link0_rx_bytes(rx_bytes[0]),
+    .link0_rx_flit(rx_flit[0]),
+    .link0_rx_credit(rx_credit[0]),
+    .fab0_s_tvalid(s_tvalid[0]),
+    .fab0_s_tdata(s_tdata[0]),
+    .fab0_s_tkeep(s_tkeep[0]),
+    .fab0_s_tlast(s_tlast[0]),
+    .fab0_s_tdest(s_tdest[0]),
+    .fab0_s_tid(s_tid[0]),
+    .fab0_s_tready(s_tready[0]),
+    .fab0_m_tvalid(m_tvalid[0]),
+    .fab0_m_tdata(m_tdata[0]),
+    .fab0_m_tkeep(m_tkeep[0]),
+    .fab0_m_tlast(m_tlast[0]),
+    .fab0_m_tdest(m_tdest[0]),
+    .fab0_m_tid(m_tid[0]),
+    .fab0_m_tready(m_tready[0]),
+    .link1_tx_valid(tx_valid[1]),
+    .link1_tx_vc(tx_vc[1]),
+    .link1_tx_tail(tx_tail[1]),
+    .link1_tx_bytes(tx_bytes[1]),
+    .link1_tx_flit(tx_flit[1]),
+    .link1_tx_credit(tx_credit[1]),
+    .link1_rx_valid(rx_valid[1]),
+    .link1_rx_vc(rx_vc[1]),
+    .link1_rx_tail(rx_tail[1]),
+    .link1_rx_bytes(rx_bytes[1]),
+    .link1_rx_flit(rx_flit[1]),
+    .link1_rx_credit(rx_credit[1]),
+    .fab1_s_tvalid(s_tvalid[1]),
+    .fab1_s_tdata(s_tdata[1]),
+    .fab1_s_tkeep(s_tkeep[1]),
+    .fab1_s_tlast(s_tlast[1]),
+    .fab1_s_tdest(s_tdest[1]),
+    .fab1_s_tid(s_tid[1]),
+    .fab1_s_tready(s_tready[1]),
+    .fab1_m_tvalid(m_tvalid[1]),
+    .fab1_m_tdata(m_tdata[1]),
+    .fab1_m_tkeep(m_tkeep[1]),
+    .fab1_m_tlast(m_tlast[1]),
+    .fab1_m_tdest(m_tdest[1]),
+    .fab1_m_tid(m_tid[1]),
+    .fab1_m_tready(m_tready[1]),
+    .link2_tx_valid(tx_valid[2]),
+    .link2_tx_vc(tx_vc[2]),
+    .link2_tx_tail(tx_tail[2]),
+    .link2_tx_bytes(tx_bytes[2]),
+    .link2_tx_flit(tx_flit[2]),
+    .link2_tx_credit(tx_credit[2]),
+    .link2_rx_valid(rx_valid[2]),
+    .link2_rx_vc(rx_vc[2]),
+    .link2_rx_tail(rx_tail[2]),
+    .link2_rx_bytes(rx_bytes[2]),
+    .link2_rx_flit(rx_flit[2]),
+    .link2_rx_credit(rx_credit[2]),
+    .fab2_s_tvalid(s_tvalid[2]),
+    .fab2_s_tdata(s_tdata[2]),
+    .fab2_s_tkeep(s_tkeep[2]),
+    .fab2_s_tlast(s_tlast[2]),
+    .fab2_s_tdest(s_tdest[2]),
+    .fab2_s_tid(s_tid[2]),
+    .fab2_s_tready(s_tready[2]),
+    .fab2_m_tvalid(m_tvalid[2]),
+    .fab2_m_tdata(m_tdata[2]),
+    .fab2_m_tkeep(m_tkeep[2]),
+    .fab2_m_tlast(m_tlast[2]),
+    .fab2_m_tdest(m_tdest[2]),
+    .fab2_m_tid(m_tid[2]),
+    .fab2_m_tready(m_tready[2]),
+    .link3_tx_valid(tx_valid[3]),
+    .link3_tx_vc(tx_vc[3]),
+    .link3_tx_tail(tx_tail[3]),
+    .link3_tx_bytes(tx_bytes[3]),
+    .link3_tx_flit(tx_flit[3]),
+    .link3_tx_credit(tx_credit[3]),
+    .link3_rx_valid(rx_valid[3]),
+    .link3_rx_vc(rx_vc[3]),
+    .link3_rx_tail(rx_tail[3]),
+    .link3_rx_bytes(rx_bytes[3]),
+    .link3_rx_flit(rx_flit[3]),
+    .link3_rx_credit(rx_credit[3]),
+    .fab3_s_tvalid(s_tvalid[3]),
+    .fab3_s_tdata(s_tdata[3]),
+    .fab3_s_tkeep(s_tkeep[3]),
+    .fab3_s_tlast(s_tlast[3]),
+    .fab3_s_tdest(s_tdest[3]),
+    .fab3_s_tid(s_tid[3]),
+    .fab3_s_tready(s_tready[3]),
+    .fab3_m_tvalid(m_tvalid[3]),
+    .fab3_m_tdata(m_tdata[3]),
+    .fab3_m_tkeep(m_tkeep[3]),
+    .fab3_m_tlast(m_tlast[3]),
+    .fab3_m_tdest(m_tdest[3]),
+    .fab3_m_tid(m_tid[3]),
+    .fab3_m_tready(m_tready[3]),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .reg_error(reg_error),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+endmodule
