@@ -202,6 +202,9 @@ a tail at once. ``bytes`` is 15 on both.
      - ``keep``
      - ``TKEEP`` of the packet's last beat (data only)
 
+In a credit flit the fields marked "data only" and the reserved bit are
+zero.
+
 A data packet carries 1 to 16 payload flits, four for each 512-bit beat,
 bytes 16f to 16f+15 of a beat in flit f. The last beat sends flits up to
 and including the one that holds its highest kept byte, and at least one

@@ -336,29 +336,48 @@ Link rate for short packets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A packet of n payload flits takes n + 1 link cycles, which is (n + 1) / 2
-clk_div2 cycles. With both directions of a port busy, each packet sent and
-each packet received costs one table access, and the table does one access
-a clk_div2 cycle. Full rate needs 4 / (n + 1) <= 1 access per cycle, so it
-holds from n = 3. Below that the table sets the rate:
+clk_div2 cycles. Two limits apply below four payload flits.
+
+- The table. With both directions of a port busy, each packet sent and
+  each packet received costs one table access, and the table does one
+  access a clk_div2 cycle. Full rate needs 4 / (n + 1) <= 1 access per
+  cycle, so it holds from n = 3.
+- The fabric. Each packet is at least one 512-bit beat, and each fabric
+  stream carries one beat per clk_div4 cycle (4 noc_clk cycles). A packet of
+  n flits therefore allows at most (n + 1) / (4 ceil(n / 4)) link flits per
+  cycle, in either direction.
 
 .. list-table::
    :header-rows: 1
 
    * - payload flits n
-     - link flits per cycle, both ways busy
-     - link flits per cycle, one way
+     - table limit, both ways busy
+     - fabric limit
+     - stated rate (link flits per cycle)
    * - 1
      - 0.50
-     - 1.00
+     - 0.50
+     - 0.50
    * - 2
      - 0.75
+     - 0.75
+     - 0.75
+   * - 3
      - 1.00
-   * - 3 or more
+     - 1.00
+     - 1.00
+   * - 5
+     - 1.00
+     - 0.75
+     - 0.75
+   * - 4, 8, 12, 16
+     - 1.00
      - 1.00
      - 1.00
 
 Credit flits and register accesses also take table accesses, so the short
-packet rates are upper bounds.
+packet rates are upper bounds. The bench's ``test=short`` run measures 1, 2
+and 3 payload flits with both directions busy.
 
 Reset lengths
 ~~~~~~~~~~~~~

@@ -67,6 +67,7 @@ module nap_pkt #(
   logic [3:0]  desc_words  [DESCS];
   logic        desc_closed [DESCS];
   logic [1:0]  desc_state  [DESCS];
+  logic        desc_refused [DESCS];
   logic [11:0] desc_route  [DESCS];
   logic [1:0]  desc_vc     [DESCS];
   logic [2:0]  desc_queue  [DESCS];
@@ -192,65 +193,94 @@ module nap_pkt #(
   logic [1:0]  head_slot;
   logic [5:0]  head_index;
   logic        head_waiting;
-  logic        head_asked;
+  logic [2:0]  head_asked;
+  logic [2:0]  head_unresolved;
   logic        need_retry;
   logic        retry_due;
+  logic        retry_load;
   logic [2:0]  retry_count;
-  logic        load_request;
+  logic        request_valid;
+  logic [5:0]  request_index;
+  logic        request_free;
+  logic        direct;
+  logic        refused;
 
   assign head_slot = head_ptr[1:0];
   assign head_index = desc_dest[head_slot];
   assign head_waiting = (head_ptr != look_ptr) & (desc_state[head_slot] == UNRESOLVED);
 
+  // Requests in flight for the head's entry, and its packets still to be granted.
   always_comb begin
-    head_asked = txl_valid & (txl_index == head_index);
+    head_asked = 3'(txl_valid & (txl_index == head_index));
+    head_unresolved = 3'd0;
     for (int k = 0; k < DESCS; k++) begin
       if (3'(k) < tag_wr - tag_rd && tag_index[2'(tag_rd[1:0] + 2'(k))] == head_index) begin
-        head_asked = 1'b1;
+        head_asked = head_asked + 3'd1;
+      end
+      if (3'(k) < look_ptr - head_ptr
+          && desc_state[2'(head_slot + 2'(k))] == UNRESOLVED
+          && desc_dest[2'(head_slot + 2'(k))] == head_index) begin
+        head_unresolved = head_unresolved + 3'd1;
       end
     end
   end
 
-  // A packet refused for want of credit is asked again after RETRY cycles,
-  // and only while no request for its entry is in flight.
-  assign need_retry = head_waiting & ~head_asked;
+  // Every refused request of the head's entry is asked again, RETRY cycles
+  // after the last refusal and then at most every other cycle, so credit
+  // flit lookups still find free table cycles while credits are short.
+  assign need_retry = head_waiting & (head_asked < head_unresolved);
   assign retry_due = need_retry & (retry_count == 3'd0);
-  assign load_request = ~txl_valid | txl_ready;
+  assign refused = txl_done & (txl_status == 2'd2);
+
+  // A packet whose first word arrives while no request waits asks the
+  // table in the same cycle, from the word itself.
+  assign direct = ~request_valid & allocate & (look_ptr == alloc_ptr);
+  assign txl_valid = request_valid | direct;
+  assign txl_index = request_valid ? request_index : word_dest;
+  assign request_free = ~request_valid | txl_ready;
+  assign retry_load = request_free & retry_due & ~(direct & ~txl_ready);
 
   always_ff @(posedge clk_div2) begin
     if (rst) begin
-      txl_valid <= 1'b0;
+      request_valid <= 1'b0;
       look_ptr <= 3'd0;
       retry_count <= 3'(RETRY - 1);
     end else begin
-      if (load_request) begin
-        if (retry_due) begin
-          txl_valid <= 1'b1;
-        end else if (look_ptr != alloc_ptr || allocate) begin
-          txl_valid <= 1'b1;
+      if (request_free) begin
+        if (direct && !txl_ready) begin
+          request_valid <= 1'b1;
+          look_ptr <= look_ptr + 3'd1;
+        end else if (retry_due) begin
+          request_valid <= 1'b1;
+          look_ptr <= look_ptr + 3'(direct);
+        end else if (look_ptr != alloc_ptr || (allocate && !direct)) begin
+          request_valid <= 1'b1;
           look_ptr <= look_ptr + 3'd1;
         end else begin
-          txl_valid <= 1'b0;
+          request_valid <= 1'b0;
+          look_ptr <= look_ptr + 3'(direct);
         end
       end
-      if (!need_retry) begin
+      if (refused) begin
         retry_count <= 3'(RETRY - 1);
+      end else if (retry_load) begin
+        retry_count <= 3'd1;
       end else if (retry_count != 3'd0) begin
         retry_count <= retry_count - 3'd1;
       end
     end
   end
 
-  // A packet whose first word arrives while no lookup waits is looked up at
-  // once, from the word itself.
   always_ff @(posedge clk_div2) begin
-    if (load_request) begin
-      if (retry_due) begin
-        txl_index <= head_index;
+    if (request_free) begin
+      if (direct && !txl_ready) begin
+        request_index <= word_dest;
+      end else if (retry_due) begin
+        request_index <= head_index;
       end else if (look_ptr != alloc_ptr) begin
-        txl_index <= desc_dest[look_ptr[1:0]];
+        request_index <= desc_dest[look_ptr[1:0]];
       end else begin
-        txl_index <= word_dest;
+        request_index <= word_dest;
       end
     end
   end
@@ -328,6 +358,18 @@ module nap_pkt #(
     end
   end
 
+  // A refusal marks every packet of its entry that is still to be granted.
+  always_ff @(posedge clk_div2) begin
+    for (int j = 0; j < DESCS; j++) begin
+      if (allocate && alloc_ptr[1:0] == 2'(j)) begin
+        desc_refused[j] <= 1'b0;
+      end else if (refused && 3'(2'(2'(j) - head_slot)) < look_ptr - head_ptr
+                   && desc_state[j] == UNRESOLVED && desc_dest[j] == result_index) begin
+        desc_refused[j] <= 1'b1;
+      end
+    end
+  end
+
   // Wide descriptor fields sit behind clock gates.
   for (genvar j = 0; j < DESCS; j++) begin : g_desc
     logic beat_clk;
@@ -363,19 +405,42 @@ module nap_pkt #(
   end
 
   // RELEASE
+  // A complete head packet leaves in the cycle its grant arrives, with the
+  // result taken straight from the table.
   logic head_ready;
   logic dropping;
+  logic bypass;
+  logic releasing;
+  logic [11:0] head_route;
+  logic [1:0]  head_vc;
+  logic [2:0]  head_queue;
+  logic [5:0]  head_remote;
+  logic [7:0]  head_seq;
 
   assign head_ready = (head_ptr != alloc_ptr) & desc_closed[head_slot]
                     & (desc_state[head_slot] != UNRESOLVED);
-  assign hdr_valid = head_ready & (desc_state[head_slot] == GRANTED);
+  assign bypass = txl_done & (txl_status == 2'd0) & head_waiting & desc_closed[head_slot]
+                & (result_index == head_index);
+  assign hdr_valid = (head_ready & (desc_state[head_slot] == GRANTED)) | bypass;
   assign dropping = head_ready & (desc_state[head_slot] != GRANTED);
+  assign releasing = hdr_valid & hdr_ready;
+
+  always_comb begin
+    if (bypass) begin
+      {head_route, head_vc, head_queue, head_remote, head_seq} =
+        {txl_route, txl_vc, txl_queue, txl_remote_index, txl_seq};
+    end else begin
+      {head_route, head_vc, head_queue, head_remote, head_seq} =
+        {desc_route[head_slot], desc_vc[head_slot], desc_queue[head_slot],
+         desc_remote[head_slot], desc_seq[head_slot]};
+    end
+  end
 
   assign hdr_flit = {desc_keep[head_slot], 1'b0, 5'd0, desc_last[head_slot],
-                     desc_id[head_slot], desc_seq[head_slot], desc_queue[head_slot],
-                     desc_remote[head_slot], desc_dest[head_slot], cfg_route,
-                     desc_route[head_slot], 2'b01};
-  assign hdr_vc = desc_vc[head_slot];
+                     desc_id[head_slot], head_seq, head_queue,
+                     head_remote, desc_dest[head_slot], cfg_route,
+                     head_route, 2'b01};
+  assign hdr_vc = head_vc;
   assign hdr_index = head_index;
 
   always_ff @(posedge clk_div2) begin
@@ -384,25 +449,26 @@ module nap_pkt #(
       ev_tx_packet <= 1'b0;
       ev_tx_drop <= 1'b0;
     end else begin
-      if ((hdr_valid && hdr_ready) || dropping) begin
+      if (releasing || dropping) begin
         head_ptr <= head_ptr + 3'd1;
       end
-      ev_tx_packet <= hdr_valid & hdr_ready;
+      ev_tx_packet <= releasing;
       ev_tx_drop <= dropping;
     end
   end
 
   // PAYLOAD READ
+  // The head packet's first word is read in the cycle its header leaves.
   // Words of a dropped packet are read out and thrown away, one a cycle.
   logic [1:0] read_slot;
   logic [2:0] read_count;
-  logic       read_present;
+  logic       read_behind;
   logic       discard;
 
   assign read_slot = read_ptr[1:0];
-  assign read_present = read_ptr != head_ptr;
-  assign pay_valid = read_present & (desc_state[read_slot] == GRANTED);
-  assign discard = read_present & (desc_state[read_slot] != GRANTED);
+  assign read_behind = read_ptr != head_ptr;
+  assign pay_valid = read_behind ? (desc_state[read_slot] == GRANTED) : releasing;
+  assign discard = read_behind ? (desc_state[read_slot] != GRANTED) : dropping;
   assign pay_tail = {1'b0, read_count} == desc_words[read_slot] - 4'd1;
   assign pay_two = ~pay_tail | desc_high[read_slot][4];
   assign pay_bytes = pay_tail ? desc_high[read_slot][3:0] : 4'hf;
@@ -424,10 +490,14 @@ module nap_pkt #(
   end
 
   // QUEUED DESTINATIONS
-  // Packets not yet released, whose headers will still take returns.
+  // Packets not yet released, whose headers will still take returns. A
+  // packet refused for want of credit is left out: its entry's returns then
+  // go in a credit flit, because that packet may wait for the very credits
+  // that the returns let the peer send back.
   always_comb begin
     for (int j = 0; j < DESCS; j++) begin
-      queued_valid[j] = 3'(2'(2'(j) - head_slot)) < alloc_ptr - head_ptr;
+      queued_valid[j] = (3'(2'(2'(j) - head_slot)) < alloc_ptr - head_ptr)
+                      & ~(desc_refused[j] & (desc_state[j] == UNRESOLVED));
       queued_index[6*j +: 6] = desc_dest[j];
     end
   end

@@ -101,12 +101,14 @@ module nap_rx_path #(
   logic [63:0]        meta_keep;
 
   // READ TO WIDENER
-  logic               room_slot;
+  logic               room_one;
+  logic               room_two;
   logic               room_info;
   logic               rd_issue;
   logic               rd_first;
   logic               rd_odd;
   logic               rd_end;
+  logic               rd_last_beat;
   logic               info_push;
 
   // IDLE
@@ -250,12 +252,14 @@ module nap_rx_path #(
     .ovr_valid       (ovr_valid),
     .ovr_index       (ovr_index),
     .ovr_ready       (ovr_ready),
-    .room_slot       (room_slot),
+    .room_one        (room_one),
+    .room_two        (room_two),
     .room_info       (room_info),
     .rd_issue        (rd_issue),
     .rd_first        (rd_first),
     .rd_odd          (rd_odd),
     .rd_end          (rd_end),
+    .rd_last_beat    (rd_last_beat),
     .info_push       (info_push),
     .buf_rd_en       (buf_rd_en),
     .buf_rd_row      (buf_rd_row),
@@ -275,7 +279,9 @@ module nap_rx_path #(
     .rd_first        (rd_first),
     .rd_odd          (rd_odd),
     .rd_end          (rd_end),
-    .room_slot       (room_slot),
+    .rd_last_beat    (rd_last_beat),
+    .room_one        (room_one),
+    .room_two        (room_two),
     .room_info       (room_info),
     .info_push       (info_push),
     .info_dst        (meta_dst),

@@ -19,12 +19,14 @@ module nap_rx_read (
   input  logic [5:0]         ovr_index,
   output logic               ovr_ready,
 
-  input  logic               room_slot,
+  input  logic               room_one,
+  input  logic               room_two,
   input  logic               room_info,
   output logic               rd_issue,
   output logic               rd_first,
   output logic               rd_odd,
   output logic               rd_end,
+  output logic               rd_last_beat,
   output logic               info_push,
 
   output logic               buf_rd_en,
@@ -60,6 +62,7 @@ module nap_rx_read (
   logic [2:0][4:0] age;
   logic [2:0]      urgent;
   logic [2:0]      match;
+  logic [2:0]      room_ok;
   logic [2:0]      allow;
   logic [1:0]      start_rr;
   logic            start;
@@ -74,8 +77,9 @@ module nap_rx_read (
     for (int v = 0; v < 3; v++) begin
       urgent[v] = head_ready[v] && age[v] >= 5'(AGE_LIMIT);
       match[v] = head_ready[v] && head_bank[v] == rd_bank;
+      room_ok[v] = room_two || (room_one && head_last[v] == 3'd0);
     end
-    allow = (urgent != 3'd0) ? (match & urgent) : match;
+    allow = ((urgent != 3'd0) ? (match & urgent) : match) & room_ok;
     start = 1'b0;
     start_vc = 2'd0;
     for (int i = 0; i < 3; i++) begin
@@ -84,11 +88,12 @@ module nap_rx_read (
         start_vc = order[i];
       end
     end
-    start = start && !busy && room_slot && room_info;
+    start = start && !busy && room_info;
   end
 
   // ISSUE
-  // A slot is reserved in the widener by the first word of every beat.
+  // The first word of every beat reserves room in the widener for the whole
+  // beat, one word for a last beat of one word and two otherwise.
   logic       cont;
   logic [3:0] issue_desc;
   logic [2:0] issue_cell;
@@ -96,7 +101,7 @@ module nap_rx_read (
   logic       finish;
 
   always_comb begin
-    cont = busy && cur_bank == rd_bank && (cur_cell[0] || room_slot);
+    cont = busy && cur_bank == rd_bank && (cur_cell[0] || room_two || (room_one && cur_cell == cur_last));
     rd_issue = start || cont;
     issue_desc = start ? head_desc[start_vc] : cur_desc;
     issue_cell = start ? 3'd0 : cur_cell;
@@ -105,6 +110,7 @@ module nap_rx_read (
     rd_first = start;
     rd_odd = issue_cell[0];
     rd_end = finish;
+    rd_last_beat = issue_cell[2:1] == issue_last[2:1];
     read_free = finish;
     read_free_vc = start ? start_vc : cur_vc;
   end

@@ -1,7 +1,7 @@
 // Pairs buffer words into 512-bit beats of the receive stream.
 module nap_rx_widen #(
-  parameter int SLOTS = 4,             // beats held, a power of two
-  parameter int INFO_DEPTH = 2         // packets held, a power of two
+  parameter int WORDS = 8,             // words held, a power of two
+  parameter int INFO_DEPTH = 8         // packets held, a power of two
 ) (
   input  logic               noc_clk,
   input  logic               clk_div2,
@@ -14,7 +14,9 @@ module nap_rx_widen #(
   input  logic               rd_first,
   input  logic               rd_odd,
   input  logic               rd_end,
-  output logic               room_slot,
+  input  logic               rd_last_beat,
+  output logic               room_one,
+  output logic               room_two,
   output logic               room_info,
 
   input  logic               info_push,
@@ -34,7 +36,8 @@ module nap_rx_widen #(
   output logic               widen_idle
 );
 
-  localparam int SPW = $clog2(SLOTS) + 1;
+  localparam int WPW = $clog2(WORDS) + 1;
+  localparam int HALF = WORDS / 2;
   localparam int IPW = $clog2(INFO_DEPTH) + 1;
 
   // LANDING REGISTER
@@ -51,6 +54,7 @@ module nap_rx_widen #(
   logic [3:0] arrive;
   logic [3:0] arrive_odd;
   logic [3:0] arrive_end;
+  logic       post_last_beat;
 
   always_ff @(posedge clk_div2) begin
     if (rst) begin
@@ -60,49 +64,84 @@ module nap_rx_widen #(
     end
     arrive_odd <= {arrive_odd[2:0], rd_odd};
     arrive_end <= {arrive_end[2:0], rd_end};
+    post_last_beat <= rd_last_beat;
   end
 
-  // BEAT SLOTS
-  // Written on clk_div2 and read on clk_div4. The slot pointer counts complete
-  // beats, the reserve pointer beats promised to the reader.
-  logic [255:0]   slot_lo [SLOTS];
-  logic [255:0]   slot_hi [SLOTS];
-  logic [SLOTS-1:0] slot_single;
-  logic [SLOTS-1:0] slot_end;
-  logic [SPW-1:0] fill_ptr;
-  logic [SPW-1:0] reserve_ptr;
-  logic [SPW-1:0] read_ptr;
-  logic [SPW-2:0] fill_index;
+  // KEEP OF EACH WORD
+  // The packet's keep is valid only in the cycle after the issue, so the half
+  // that belongs to the word travels with it. Words of the last beat are masked
+  // as they land, which leaves the output path free of the keep.
+  logic [2:0][31:0] keep_pipe;
 
-  assign fill_index = fill_ptr[SPW-2:0];
+  always_ff @(posedge clk_div2) begin
+    if (!post_last_beat) begin
+      keep_pipe[0] <= '1;
+    end else if (arrive_odd[0]) begin
+      keep_pipe[0] <= info_keep[63:32];
+    end else begin
+      keep_pipe[0] <= info_keep[31:0];
+    end
+    keep_pipe[1] <= keep_pipe[0];
+    keep_pipe[2] <= keep_pipe[1];
+  end
+
+  logic [255:0] land_kept;
+
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      land_kept[8*k +: 8] = land[8*k +: 8] & {8{keep_pipe[2][k]}};
+    end
+  end
+
+  // WORD STORE
+  // Words are kept singly, so a beat of one word takes one entry and short
+  // packets find twice the room. Neighbouring words fall into different halves,
+  // so each half has one write source and a read multiplexer of half the depth.
+  // The reserve pointer counts words promised to the reader, two for every beat
+  // but a last beat of one word.
+  logic [255:0]     even_word [HALF];
+  logic [255:0]     odd_word [HALF];
+  logic [WORDS-1:0] word_single;
+  logic [WORDS-1:0] word_end;
+  logic [31:0]      word_keep [WORDS];
+  logic [WPW-1:0]   fill_ptr;
+  logic [WPW-1:0]   reserve_ptr;
+  logic [WPW-1:0]   read_ptr;
+  logic [WPW-1:0]   promised;
+  logic [WPW-2:0]   fill_index;
+
+  assign fill_index = fill_ptr[WPW-2:0];
 
   always_ff @(posedge clk_div2) begin
     if (rst) begin
       fill_ptr <= '0;
       reserve_ptr <= '0;
     end else begin
-      if (arrive[3] && (arrive_odd[3] || arrive_end[3])) begin
+      if (arrive[3]) begin
         fill_ptr <= fill_ptr + 1'b1;
       end
       if (rd_issue && !rd_odd) begin
-        reserve_ptr <= reserve_ptr + 1'b1;
+        reserve_ptr <= reserve_ptr + (rd_end ? WPW'(1) : WPW'(2));
       end
     end
     if (arrive[3]) begin
-      if (arrive_odd[3]) begin
-        slot_hi[fill_index] <= land;
+      if (fill_index[0]) begin
+        odd_word[fill_index[WPW-2:1]] <= land_kept;
       end else begin
-        slot_lo[fill_index] <= land;
+        even_word[fill_index[WPW-2:1]] <= land_kept;
       end
-      slot_single[fill_index] <= !arrive_odd[3];
-      slot_end[fill_index] <= arrive_end[3];
+      word_keep[fill_index] <= keep_pipe[2];
+      word_single[fill_index] <= !arrive_odd[3] && arrive_end[3];
+      word_end[fill_index] <= arrive_end[3];
     end
   end
 
-  assign room_slot = (SPW'(reserve_ptr - read_ptr) < SPW'(SLOTS));
+  assign promised = reserve_ptr - read_ptr;
+  assign room_one = (promised < WPW'(WORDS));
+  assign room_two = (promised < WPW'(WORDS - 1));
 
   // PACKET INFORMATION
-  logic [78:0]    info [INFO_DEPTH];
+  logic [14:0]    info [INFO_DEPTH];
   logic [IPW-1:0] info_wr;
   logic [IPW-1:0] info_reserve;
   logic [IPW-1:0] info_rd;
@@ -120,7 +159,7 @@ module nap_rx_widen #(
       end
     end
     if (info_push) begin
-      info[info_wr[IPW-2:0]] <= {info_keep, info_last, info_tid, info_dst};
+      info[info_wr[IPW-2:0]] <= {info_last, info_tid, info_dst};
     end
   end
 
@@ -128,26 +167,32 @@ module nap_rx_widen #(
 
   // OUTPUT BEAT
   // Only clk_div4 registers see fab_m_tready, which arrives late in its cycle.
-  logic [SPW-2:0] read_index;
+  logic [WPW-2:0] read_index;
+  logic [WPW-2:0] next_index;
+  logic           single;
   logic           have_beat;
   logic           load;
-  logic [78:0]    head_info;
+  logic [14:0]    head_info;
   logic           beat_end;
   logic [63:0]    beat_keep;
+  logic [255:0]   even_out;
+  logic [255:0]   odd_out;
   logic [511:0]   beat_data;
 
   always_comb begin
-    read_index = read_ptr[SPW-2:0];
-    have_beat = (fill_ptr != read_ptr);
+    read_index = read_ptr[WPW-2:0];
+    next_index = read_index + 1'b1;
+    single = word_single[read_index];
+    have_beat = (fill_ptr != read_ptr) && (single || fill_ptr != read_ptr + 1'b1);
     load = have_beat && (!fab_m_tvalid || fab_m_tready);
     head_info = info[info_rd[IPW-2:0]];
-    beat_end = slot_end[read_index];
-    beat_keep = beat_end ? head_info[78:15] : '1;
-    beat_data[255:0] = slot_lo[read_index];
-    beat_data[511:256] = slot_single[read_index] ? '0 : slot_hi[read_index];
-    for (int k = 0; k < 64; k++) begin
-      beat_data[8*k +: 8] = beat_data[8*k +: 8] & {8{beat_keep[k]}};
-    end
+    beat_end = word_end[read_index] || word_end[next_index];
+    beat_keep[31:0] = word_keep[read_index];
+    beat_keep[63:32] = single ? '0 : word_keep[next_index];
+    even_out = even_word[next_index[WPW-2:1]];
+    odd_out = odd_word[read_index[WPW-2:1]];
+    beat_data[255:0] = ({256{!read_index[0]}} & even_out) | ({256{read_index[0]}} & odd_out);
+    beat_data[511:256] = ({256{!single && read_index[0]}} & even_out) | ({256{!single && !read_index[0]}} & odd_out);
   end
 
   always_ff @(posedge clk_div4) begin
@@ -158,7 +203,7 @@ module nap_rx_widen #(
     end else begin
       if (load) begin
         fab_m_tvalid <= 1'b1;
-        read_ptr <= read_ptr + 1'b1;
+        read_ptr <= read_ptr + (single ? WPW'(1) : WPW'(2));
         if (beat_end) begin
           info_rd <= info_rd + 1'b1;
         end
