@@ -1,0 +1,91 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+include flow/common.mk
+
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+TIMED = /usr/bin/time -f '%e s, %M kB'
+SLVT_LIMIT_PCT = 35
+
+# PORT PARTITION
+PORT_BUILD = $(CURDIR)/build/nap_port
+PORT_TOP_ONLY = nap_top nap_buf_slice nap_buf_ram nap_tbl_ram nap_regport nap_rst_ctl
+PORT_RTL ?= $(filter-out $(patsubst %,rtl/%.sv,$(PORT_TOP_ONLY)),$(sort $(wildcard rtl/nap_*.sv)))
+PORT_SDC = $(CURDIR)/sdc/nap_port.func.sdc
+PORT_SHIFT_SDC = $(CURDIR)/sdc/nap_port.shift.sdc
+PORT_ORFS_RESULTS = $(PORT_BUILD)/orfs/results/asap7/nap_port/base
+PORT_ORFS_REPORTS = $(PORT_BUILD)/orfs/reports/asap7/nap_port/base
+PORT_STAGE_TCL = flow/nap_port/load.tcl flow/nap_port/floorplan_targets.tcl
+
+# Settings read by the own Tcl stages
+port_env = PORT_BUILD=$(PORT_BUILD) PORT_SDC=$(PORT_SDC) PORT_SHIFT_SDC=$(PORT_SHIFT_SDC) \
+  FLOORPLAN_TARGETS=$(CURDIR)/flow/nap_port/floorplan_targets.tcl \
+  ASAP7_DIR=$(ASAP7_DIR) ASAP7_TECH_LEF=$(ASAP7_TECH_LEF) \
+  ASAP7_CELL_LEFS="$(ASAP7_CELL_LEFS)" ASAP7_SLOW_LIBS="$(ASAP7_SLOW_LIBS)" \
+  ASAP7_DONT_USE="$(ASAP7_DONT_USE)" FLOW_DIR=$(CURDIR)/flow/nap_port
+
+# $(1) script, $(2) log and time name, $(3) further settings
+port_openroad = @echo "openroad $(1) > $(PORT_BUILD)/$(2).log"; mkdir -p $(PORT_BUILD) && $(port_env) $(3) $(TIMED) -o $(PORT_BUILD)/$(2).time \
+  $(OPENROAD) $(1) 2>&1 | tee $(PORT_BUILD)/$(2).log
+
+.PHONY: synth-nap_port floorplan-nap_port pdn-nap_port scan-nap_port place-nap_port \
+  check-nap_port ci-nap_port ci clean-nap_port
+
+synth-nap_port: $(PORT_BUILD)/1_synth.v
+floorplan-nap_port: $(PORT_BUILD)/2_floorplan.odb
+pdn-nap_port: $(PORT_BUILD)/3_pdn.odb
+scan-nap_port: $(PORT_BUILD)/4_scan.odb
+place-nap_port: $(PORT_BUILD)/5_place.odb
+
+$(PORT_BUILD)/1_synth.v: $(PORT_RTL) $(PORT_SDC) flow/common.mk flow/nap_port/config.mk
+	@test -n "$(PORT_RTL)" || { echo "no RTL for nap_port in rtl/"; exit 1; }
+	rm -rf $(PORT_BUILD)/orfs
+	mkdir -p $(PORT_BUILD)
+	$(TIMED) -o $(PORT_BUILD)/synth.time \
+	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/nap_port/config.mk \
+	  WORK_HOME=$(PORT_BUILD)/orfs FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+	  PORT_RTL="$(abspath $(PORT_RTL))" DONT_USE_CELLS="$(ASAP7_DONT_USE)" synth \
+	  2>&1 | tee $(PORT_BUILD)/synth.log
+	cp $(PORT_ORFS_REPORTS)/synth_stat.txt $(PORT_BUILD)/synth_stat.txt
+	awk '$$NF ~ /_ASAP7_75t_/ && $$1 ~ /^[0-9]+$$/ { total += $$1; if ($$NF ~ /_SL$$/) slvt += $$1 } \
+	  END { if (!total) exit 1; share = 100 * slvt / total; \
+	  printf "cells %d, SLVT %d (%.1f%%, limit %d%%)\n", total, slvt, share, $(SLVT_LIMIT_PCT); \
+	  exit share >= $(SLVT_LIMIT_PCT) }' $(PORT_BUILD)/synth_stat.txt | tee $(PORT_BUILD)/synth_vt.txt
+	cp $(PORT_ORFS_RESULTS)/1_2_yosys.v $@
+
+$(PORT_BUILD)/2_floorplan.odb: $(PORT_BUILD)/1_synth.v flow/nap_port/floorplan.tcl flow/nap_port/pins.tcl $(PORT_STAGE_TCL)
+	$(call port_openroad,flow/nap_port/floorplan.tcl,floorplan)
+
+$(PORT_BUILD)/3_pdn.odb: $(PORT_BUILD)/2_floorplan.odb flow/nap_port/pdn.tcl $(PORT_STAGE_TCL)
+	$(call port_openroad,flow/nap_port/pdn.tcl,pdn)
+
+$(PORT_BUILD)/4_scan.odb: $(PORT_BUILD)/3_pdn.odb flow/nap_port/scan_swap.tcl $(PORT_STAGE_TCL)
+	$(call port_openroad,flow/nap_port/scan_swap.tcl,scan)
+
+$(PORT_BUILD)/5_place.odb: $(PORT_BUILD)/4_scan.odb flow/nap_port/place.tcl flow/nap_port/picture.py $(PORT_SDC) $(PORT_STAGE_TCL)
+	$(call port_openroad,flow/nap_port/place.tcl,place)
+	$(port_env) klayout -zz -rd def_file=$(PORT_BUILD)/5_place.def -rd png_file=$(PORT_BUILD)/place.png \
+	  -r flow/nap_port/picture.py
+
+# Quick flow for CI: global and detailed placement without repair, then the checks
+$(PORT_BUILD)/5_ci_place.odb: $(PORT_BUILD)/4_scan.odb flow/nap_port/place.tcl $(PORT_SDC) $(PORT_STAGE_TCL)
+	$(call port_openroad,flow/nap_port/place.tcl,ci_place,PLACE_QUICK=1)
+
+check-nap_port: $(PORT_BUILD)/5_place.odb
+	$(call port_openroad,flow/nap_port/checks.tcl,checks_func,PLACED_ODB=$(PORT_BUILD)/5_place.odb CHECK_SDC=$(PORT_SDC))
+	$(call port_openroad,flow/nap_port/checks.tcl,checks_shift,PLACED_ODB=$(PORT_BUILD)/5_place.odb CHECK_SDC=$(PORT_SHIFT_SDC))
+	$(call port_openroad,scripts/check_floorplan.tcl,check_floorplan,FLOORPLAN_ODB=$(PORT_BUILD)/2_floorplan.odb PLACED_ODB=$(PORT_BUILD)/5_place.odb)
+
+ci-nap_port: $(PORT_BUILD)/5_ci_place.odb
+	$(call port_openroad,flow/nap_port/checks.tcl,ci_checks_func,PLACED_ODB=$(PORT_BUILD)/5_ci_place.odb CHECK_SDC=$(PORT_SDC))
+	$(call port_openroad,flow/nap_port/checks.tcl,ci_checks_shift,PLACED_ODB=$(PORT_BUILD)/5_ci_place.odb CHECK_SDC=$(PORT_SHIFT_SDC))
+	$(call port_openroad,scripts/check_floorplan.tcl,ci_check_floorplan,FLOORPLAN_ODB=$(PORT_BUILD)/2_floorplan.odb PLACED_ODB=$(PORT_BUILD)/5_ci_place.odb)
+
+clean-nap_port:
+	rm -rf $(PORT_BUILD)/orfs $(PORT_BUILD)/*.odb $(PORT_BUILD)/*.v $(PORT_BUILD)/*.log
+
+ci: ci-nap_port
+
+-include flow/nap_top/targets.mk
