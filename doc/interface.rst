@@ -123,11 +123,13 @@ flit after a tail flit, is a header flit. A packet is its header and the
 payload flits up to and including the next tail flit on the same VC. Flits
 of different VCs may interleave at any cycle. Flits of one packet are in
 order on their VC. This block's own transmitter sends the flits of a packet
-in consecutive cycles, and sends credit flits only between packets.
+in consecutive cycles while link credit lasts, sends nothing else while a
+packet is open, and sends credit flits only between packets.
 
 VCs 0 to 2 carry data packets. VC 3 carries only single-flit credit packets,
-which the receiver always consumes at once, so a data packet that waits for
-link credit never blocks a credit return.
+which the receiver consumes as soon as its table takes them and never holds
+behind a data VC, so a data packet that waits for link credit never blocks a
+credit return.
 
 Link credits
 ~~~~~~~~~~~~

@@ -37,8 +37,9 @@ Transmit, inside ``nap_port``:
 
 Receive, inside ``nap_port``:
 
-- ``nap_link_rx`` (noc_clk) registers the link, decodes headers at once,
-  writes payload flits into one ``RX_DEPTH``-flit buffer per VC and returns
+- ``nap_link_rx`` (noc_clk) registers the link and writes every flit,
+  headers included, into one ``RX_DEPTH``-flit ring per VC. Headers are
+  decoded at the ring head as soon as they reach it and returns
   one link credit per flit that leaves the buffer. A credit flit becomes a
   table update. A data header opens its packet on its VC at once and starts
   its table access, whose result is attached to the packet when it
