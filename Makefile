@@ -86,6 +86,41 @@ ci-nap_port: $(PORT_BUILD)/5_ci_place.odb
 clean-nap_port:
 	rm -rf $(PORT_BUILD)/orfs $(PORT_BUILD)/*.odb $(PORT_BUILD)/*.v $(PORT_BUILD)/*.log
 
-ci: ci-nap_port
+# CONTINUOUS INTEGRATION
+# The bench and its mutants on the RTL, the partition through global
+# placement with its checks, then each level's constraints by an early run.
+SIGNOFF = signoff run
+CI_OUT = build/signoff
+
+.PHONY: ci-function ci-early
+
+ci-function:
+	$(SIGNOFF) signoff/nap_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/ci_function
+
+ci-early: ci-nap_port synth-nap_top
+	$(SIGNOFF) signoff/nap_port.toml --early $(PORT_BUILD)/5_ci_place.odb -j 4 --out $(CI_OUT)/ci_early_nap_port
+	$(SIGNOFF) signoff/nap_top.toml --early build/nap_top/1_synth.v -j 4 --out $(CI_OUT)/ci_early_nap_top
+
+ci: ci-function ci-nap_port ci-early
 
 -include flow/nap_top/targets.mk
+
+# LEVELS TOGETHER
+.PHONY: rtl bench model synth floorplan place
+
+RTL_LINT = verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-SPECIFYIGN -Wno-TIMESCALEMOD
+KIT_SEQ_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+rtl:
+	$(RTL_LINT) --top-module nap_port $(PORT_RTL) $(KIT_SEQ_MODEL)
+	$(RTL_LINT) --top-module nap_top rtl/*.sv tb/models/*.v $(KIT_SEQ_MODEL)
+
+bench:
+	$(SIGNOFF) signoff/nap_top.toml --only lock,design,bench -j 8 --out $(CI_OUT)/bench
+
+model:
+	model/run.sh
+
+synth: synth-nap_port synth-nap_top
+floorplan: floorplan-nap_port floorplan-nap_top
+place: place-nap_port place-nap_top

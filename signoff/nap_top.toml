@@ -33,3 +33,67 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow; the RTL drives scan_out low"
+
+# PORT BUDGETS
+# Beyond the specification's link, fabric and register budgets: the phase
+# output, the scan ports in functional mode, and every port in shift.
+[[timing.port]]
+name = "div4_sync"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["noc_rst_n"]
+modes = ["func"]
+reason = "asynchronous NoC reset, synchronised on noc_clk in u_rst_ctl"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+modes = ["func"]
+reason = "register-side reset, synchronised on the register clock in u_rst_ctl"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.xfer_req"]
+reason = "four-phase request, synchronised on clk_div2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.xfer_write", "u_regport.xfer_port", "u_regport.xfer_table", "u_regport.xfer_offset", "u_regport.xfer_wdata"]
+reason = "request fields held while the request is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.noc_ready", "u_regport.noc_busy", "u_regport.noc_done"]
+reason = "status and acknowledge, synchronised on the register clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.noc_rdata", "u_regport.noc_error"]
+reason = "result held while the acknowledge is high"

@@ -1,0 +1,77 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are at the SS corner
+with 5% derates and the setup uncertainty of the specification, with ideal
+clocks before the clock tree. Hold, overflow and DRC are not measured before
+routing. RTL commits are those of this repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - level
+     - stage reached
+     - WNS (ps) noc_clk / clk_div2 / clk_div4
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - ``port_place_1`` (`port_place_1.rst`_)
+     - 17c8dac
+     - nap_port
+     - placement
+     - +181.9 / +153.6 / +424.5
+     - 0
+     - not measured
+     - not routed
+     - not routed
+     - 74,604 cells, 9,873 um2 synthesized; core 134.5 x 118.3 um
+   * - ``top_place_1`` (`top_place_1.rst`_)
+     - 17c8dac
+     - nap_top
+     - placement
+     - +19.6 / +60.6 / +1,625 (cfg_clk +4,823)
+     - 0
+     - not measured
+     - not routed
+     - not routed
+     - 12,782 cells synthesized, 33,221 placed; die 583.6 x 189.0 um
+   * - ``bench_1`` (`bench_1.rst`_)
+     - 4b7adb3
+     - nap_top RTL
+     - bench, mutants
+     - tx 1000, rx 1000 flits per 1000 cycles
+     -
+     -
+     -
+     -
+     - mutants 19 of 30 (all), 18 of 20 (control)
+   * - ``short_rate_1`` (`short_rate_1.rst`_)
+     - 4b7adb3 to 17c8dac
+     - nap_top RTL
+     - bench
+     - short 124 / 187 / 222 to 500 / 750 / 1000
+     -
+     -
+     -
+     -
+     -
+   * - ``models_1`` (`models_1.rst`_)
+     - 511e474
+     - models
+     - 15 Murphi runs
+     - all as expected
+     -
+     -
+     -
+     -
+     -
+
+.. _port_place_1.rst: port_place_1.rst
+.. _top_place_1.rst: top_place_1.rst
+.. _bench_1.rst: bench_1.rst
+.. _short_rate_1.rst: short_rate_1.rst
+.. _models_1.rst: models_1.rst
