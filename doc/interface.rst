@@ -229,7 +229,10 @@ index). Returns that find no such header are combined per peer into one
 credit flit on VC 3, sent between packets when the pending count for that
 peer reaches ``CREDIT_BATCH`` or its oldest return has waited
 ``CREDIT_WAIT`` ``clk_div2`` cycles (both in the port's ``CREDIT_CTRL``
-register). Credits added to an entry saturate at 16.
+register). While a data packet to a peer waits in the block to be sent,
+and its lookup has not been refused for want of credit, the returns for
+that peer are kept for its header and leave in a credit flit only by the
+``CREDIT_WAIT`` rule. Credits added to an entry saturate at 16.
 
 A port can hold 16 packets of 8 cells. Software must grant at most 16
 credits in total to all senders of one port. A data header that finds no
@@ -277,7 +280,11 @@ has all ``TKEEP`` bits set. The last beat takes ``TKEEP`` from the header and
 carries ``TLAST`` if the header's ``last`` is set. Bytes that are not kept
 are zero. Packets of different sources may be interleaved on ``m`` between
 packets, never inside one. Packets from one source arrive in the order
-sent. The block delivers the packets of each VC in the order in which they
+sent.
+
+With packets of 3 or more payload flits on all ports, and with one VC of
+back-to-back packets, each link carries one flit per ``noc_clk`` cycle in
+each direction when the fabric and the router keep up. The block delivers the packets of each VC in the order in which they
 arrived, which keeps every reassembly queue and every source in order. ``m_tvalid`` is low while the port is in reset.
 
 Nothing a fabric can drive is malformed in the AXI4-Stream sense, since
@@ -454,7 +461,10 @@ Where requests meet
 - End-to-end credit returns and data to the same peer on one link: a return
   pending when a data header to that peer is built rides in that header.
   A return that arrives later waits for the next header or a credit flit.
-  The order of credit flits relative to data packets is free.
+  Apart from the rule above for a waiting packet, the order of credit flits
+  relative to data packets is free.
+- A register access to a port's table waits at most 8 ``clk_div2`` cycles
+  for the table, whatever the traffic.
 - Link credit pulses and flits on one VC in the same cycle: the counter
   adds the pulse and subtracts the flit, so both count.
 - A packet received on a VC and one sent on the same port use separate

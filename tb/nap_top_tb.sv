@@ -18,7 +18,8 @@ module nap_top_tb;
   localparam int G_REGISTER = 10;
   localparam int G_RESET = 11;
   localparam int G_DRAIN = 12;
-  localparam int NGROUPS = 13;
+  localparam int G_RATE = 13;
+  localparam int NGROUPS = 14;
 
   int    group_checks [NGROUPS];
   int    group_fails [NGROUPS];
@@ -92,12 +93,15 @@ module nap_top_tb;
   bit          judge;               // outputs are judged once a reset has acted
   bit          random_drive;        // random input activity before the first reset
   bit          finishing;
+  bit          cfg_clk_run = 1;
 
   localparam int QUIET_AFTER_RISE = 16;
+  localparam int FULL_RATE = 980;            // flits per kcycle, with measurement edges
   localparam logic [11:0] VIRTUAL_ROUTE = 12'h7F0;
   localparam int VIRTUAL_INDEX = 60;         // entry for packets made by the NoC model
   localparam int BAD_INDEX = 61;             // dst_index of injected bad headers
   localparam int VIRTUAL_REMOTE = 50;
+  localparam int MANY_FIRST = 40;            // first of sixteen entries for virtual peers
 
   // CONFIGURATION MIRROR
 
@@ -136,6 +140,7 @@ module nap_top_tb;
   int       expq [4][64][$];        // packets forwarded to port p per dst_index
   int       expvc [4][4][$];        // the same per VC, in arrival order
   int       exp_deliveries [4];
+  longint   rx_head_cyc [4];        // edge at which the last header was forwarded to the receiver
   bit       overrun_mode [4];       // receiver may drop whole packets
   bit       credit_timing [4];      // check credit flits against CREDIT_CTRL
   int       dropped [4];
@@ -150,6 +155,7 @@ module nap_top_tb;
   int       out_rr [4];
   int       tx_avail [4][4];        // credits given to the block minus flits taken
   int       tx_pend [4][4];         // credit pulses still to give
+  bit       tx_hold [4][4];         // credit pulses held back from the block
   int       rx_cred [4][4];         // credits counted from the block's rx_credit
   longint   init_credit_at;         // edge after rise that starts our initial pulses
   int       router_latency;
@@ -327,6 +333,7 @@ module nap_top_tb;
         claim_rr[p][v] = 0;
         tx_avail[p][v] = 0;
         tx_pend[p][v] = 0;
+        tx_hold[p][v] = 0;
         rx_cred[p][v] = 0;
         txo_open[p][v] = 0;
         txo_pid[p][v] = -1;
@@ -469,6 +476,9 @@ module nap_top_tb;
            ("link%0d credit flit fields: entry %0d valid %0d dst_route %h/%h src_route %h/%h dst_index %0d/%0d",
             p, e, tbl[p][e].valid, h.dst_route, tbl[p][e].route, h.src_route, route_cfg[p], h.dst_index, tbl[p][e].remote_index))
     `CHECK(G_HEADER, h.credits >= 1 && h.credits <= 16, ("link%0d credit flit carries %0d credits", p, h.credits))
+    `CHECK(G_HEADER, h.queue == '0 && h.seq == '0 && h.tid == '0 && !h.last && !h.reserved && h.keep == '0,
+           ("link%0d credit flit data-only fields not zero: queue %0d seq %0d tid %h last %0d reserved %0d keep %h",
+            p, h.queue, h.seq, h.tid, h.last, h.reserved, h.keep))
     if (credit_timing[p] && m_first_at[p][e].size() > 0 && h.credits < credit_batch[p])
       `CHECK(G_E2E, cyc - m_first_at[p][e][0] >= 2 * credit_wait[p] - 40,
              ("link%0d credit flit with %0d credits (batch %0d) after only %0d cycles (wait %0d clk_div2 cycles)",
@@ -578,6 +588,7 @@ module nap_top_tb;
     if (nf.head) begin
       h = nf.flit;
       index = h.dst_index;
+      rx_head_cyc[o] = cyc;
       rxo_index[o][v] = index;
       rxo_pid[o][v] = nf.pid;
       rxo_data[o][v] = 0;
@@ -811,7 +822,7 @@ module nap_top_tb;
     for (int p = 0; p < N4; p++)
       for (int v = 0; v < N4; v++) begin
         nx_tx_credit[p][v] = 1'b0;
-        if (tx_pend[p][v] > 0) begin
+        if (tx_pend[p][v] > 0 && !tx_hold[p][v]) begin
           tx_pend[p][v]--;
           tx_avail[p][v]++;
           nx_tx_credit[p][v] = 1'b1;
@@ -952,6 +963,8 @@ module nap_top_tb;
   longint reg_req_cyc;             // noc edge count when reg_req last rose
   longint reg_ack_cyc;
   localparam int REG_TIMEOUT = 300;
+  // 8 clk_div2 cycles of waiting for the table, and one cfg_clk period each way for the synchronisers
+  localparam int REG_WAIT_SLACK = 16 + 20;
 
   bit          rm_go = 0;
   bit          rm_done = 0;
@@ -1332,7 +1345,7 @@ module nap_top_tb;
   endtask
 
   // a data packet from the virtual peer; not-kept bytes carry noise on the link
-  task automatic inject_data(int o, bit wrong_seq, int credits);
+  task automatic inject_data(int o, bit wrong_seq, int credits, int index = VIRTUAL_INDEX, bit one_cell = 0);
     tb_packet pk;
     header_t  h;
     logic [127:0] payload [16];
@@ -1346,6 +1359,10 @@ module nap_top_tb;
       pk.data[b] = raw[b];
     end
     pk.keep = ($urandom_range(2) == 0) ? KEEP_ALL : random_keep();
+    if (one_cell) begin
+      pk.beats = 1;
+      pk.keep = KEEP_ALL >> $urandom_range(63, 32);
+    end
     pk.last = 1'($urandom);
     pk.tid = 8'($urandom);
     pk.dest = VIRTUAL_REMOTE;
@@ -1356,10 +1373,13 @@ module nap_top_tb;
     h.dst_route = route_cfg[o];
     h.src_route = VIRTUAL_ROUTE;
     h.src_index = VIRTUAL_REMOTE;
-    h.dst_index = VIRTUAL_INDEX;
+    h.dst_index = 6'(index);
     h.queue = 3'd6;
-    h.seq = virtual_seq[o] + (wrong_seq ? 8'($urandom_range(200, 3)) : 8'd0);
-    virtual_seq[o] = h.seq + 8'd1;
+    if (index == VIRTUAL_INDEX) begin
+      h.seq = virtual_seq[o] + (wrong_seq ? 8'($urandom_range(200, 3)) : 8'd0);
+      virtual_seq[o] = h.seq + 8'd1;
+    end else
+      h.seq = tbl[o][index].rx_seq;
     h.tid = pk.tid;
     h.last = pk.last;
     h.credits = 5'(credits);
@@ -1703,6 +1723,11 @@ module nap_top_tb;
     $display("FIGURE payload_share_pct %0.1f", 100.0 * real'(meas_payload) / real'(meas_all > 0 ? meas_all : 1));
     $display("FIGURE credit_flit_share_pct %0.1f", 100.0 * real'(meas_credit) / real'(meas_all > 0 ? meas_all : 1));
     print_rates("workload", 4'hF);
+    // packets of 16 flits run every link at full rate both ways
+    for (int p = 0; p < N4 && beats >= 4 && credits >= 4; p++)
+      `CHECK(G_RATE, per_kcycle(meas_tx[p]) >= FULL_RATE && per_kcycle(meas_rx[p]) >= FULL_RATE,
+             ("link%0d carries %0d flits per kcycle out and %0d in, expected at least %0d", p,
+              per_kcycle(meas_tx[p]), per_kcycle(meas_rx[p]), FULL_RATE))
     drain("workload");
     check_all("workload");
   endtask
@@ -1710,6 +1735,9 @@ module nap_top_tb;
   // TEST: RATES
 
   task automatic test_rate();
+    int e01;
+    int n;
+    int flits_before;
     power_on(0);
     all_routes();
     // three sources on three VCs into queue 5 of port 0
@@ -1736,7 +1764,65 @@ module nap_top_tb;
     wait_cycles(2000);
     meas_on = 0;
     $display("RATE one_vc_tx_flits_per_kcycle %0d one_vc_rx_flits_per_kcycle %0d", least_tx(4'b0001), least_rx(4'b0010));
+    `CHECK(G_RATE, least_rx(4'b0010) >= FULL_RATE, ("one VC of back-to-back packets arrives at %0d flits per kcycle", least_rx(4'b0010)))
     drain("one VC");
+
+    // returns reaching CREDIT_BATCH leave at once when no packet to the peer waits
+    e01 = eidx(0, 1);
+    tbl[0][eidx(0, 3)].credits = 5'd2;
+    write_entry(0, eidx(0, 3), tbl[0][eidx(0, 3)], 0);
+    for (int pair = 0; pair < 2; pair++) begin
+      int r;
+      int s;
+      int my_epoch;
+      r = pair == 0 ? 0 : 3;
+      s = pair == 0 ? 1 : 0;
+      write_credit_ctrl(r, 2, 3000);
+      my_epoch = epoch;
+      for (int i = 0; i < 2; i++)
+        push_frame(s, my_epoch, 6'(eidx(s, r)), 8'h31, 1, KEEP_ALL, 1);
+      n = 0;
+      while ((sq[s].size() > 0 || s_have[s] || exptx[s].size() > 0 || !deliveries_done()) && n < 2000) begin
+        @(posedge noc_clk);
+        n++;
+      end
+      n = 0;
+      while (m_first_at[r][eidx(r, s)].size() > 0 && n < 300) begin
+        @(posedge noc_clk);
+        n++;
+      end
+      `CHECK(G_E2E, m_first_at[r][eidx(r, s)].size() == 0,
+             ("port %0d entry %0d: returns at CREDIT_BATCH not sent %0d cycles after delivery", r, eidx(r, s), n))
+    end
+    drain("batch flush");
+
+    // returns for a peer with a packet waiting for link credit are kept for its header
+    write_credit_ctrl(0, 1, 3000);
+    `CHECK(G_LCREDIT, tx_avail[0][2] == 8, ("link0 VC 2 holds %0d credits before the hold", tx_avail[0][2]))
+    tx_hold[0][2] = 1;
+    fork
+      begin
+        int my_epoch;
+        my_epoch = epoch;
+        // eight flits use up the link credit, so the link stops between packets
+        push_frame(0, my_epoch, 6'(e01), 8'h3F, 2, KEEP_ALL >> 16, 1);
+        for (int i = 0; i < 8; i++)
+          push_frame(0, my_epoch, 6'(e01), 8'h40 + 8'(i), 1, KEEP_ALL, 1);
+      end
+    join_none
+    wait_cycles(300);
+    flits_before = exp_credit_flits[0];
+    begin
+      int my_epoch;
+      my_epoch = epoch;
+      for (int i = 0; i < 3; i++)
+        push_frame(1, my_epoch, 6'(eidx(1, 0)), 8'h32, 1, KEEP_ALL, 1);
+    end
+    wait_cycles(1500);
+    `CHECK(G_E2E, exp_credit_flits[0] == flits_before,
+           ("port 0 sends %0d credit flits for entry %0d while packets to it wait", exp_credit_flits[0] - flits_before, e01))
+    tx_hold[0][2] = 0;
+    drain("held returns");
     check_all("rate");
   endtask
 
@@ -1821,6 +1907,8 @@ module nap_top_tb;
 
   task automatic test_noc();
     int o;
+    int idle_length;
+    logic [31:0] d;
     power_on(0);
     all_routes();
     link_entry(0, 1, 0, 1, 8);
@@ -1860,6 +1948,44 @@ module nap_top_tb;
     end
     drain("injection");
     check_all("injection");
+
+    // returns pending for sixteen peers at once, flushed by the wait rule
+    for (int p = 0; p < N4; p++) begin
+      write_credit_ctrl(p, 16, 300);
+      credit_timing[p] = 0;
+      for (int e = MANY_FIRST; e < MANY_FIRST + 16; e++)
+        write_entry(p, e, make_entry(VIRTUAL_ROUTE, 0, 0, e + 4, 0, 0, $urandom_range(255)), 1);
+    end
+    for (int e = MANY_FIRST; e < MANY_FIRST + 16; e++)
+      for (int p = 0; p < N4; p++)
+        inject_data(p, 0, 0, e);
+    drain("sixteen peers");
+    check_all("sixteen peers");
+
+    // credit flits in every cycle keep each table busy, and a register access still waits
+    // at most 8 clk_div2 cycles for it
+    idle_length = 0;
+    for (int i = 0; i < 8; i++) begin
+      reg_read_check(table_word(i % 4, VIRTUAL_INDEX, i % 2), d);
+      if (reg_ack_cyc - reg_req_cyc > idle_length)
+        idle_length = int'(reg_ack_cyc - reg_req_cyc);
+    end
+    for (int p = 0; p < N4; p++) begin
+      tbl[p][VIRTUAL_INDEX].credits = 5'd0;
+      write_entry(p, VIRTUAL_INDEX, tbl[p][VIRTUAL_INDEX], 0);
+    end
+    for (int p = 0; p < N4; p++)
+      for (int n = 0; n < 600; n++)
+        inject_credit(p, 0);
+    wait_cycles(40);
+    for (int i = 0; i < 8; i++) begin
+      reg_read_check(table_word(i % 4, VIRTUAL_INDEX, i % 2), d);
+      `CHECK(G_REGISTER, reg_ack_cyc - reg_req_cyc <= idle_length + REG_WAIT_SLACK,
+             ("table access on port %0d under a full table takes %0d noc_clk cycles, %0d with the table idle",
+              i % 4, reg_ack_cyc - reg_req_cyc, idle_length))
+    end
+    drain("credit flood");
+    check_all("credit flood");
   endtask
 
   // TEST: RECEIVER OUT OF CELLS
@@ -1894,6 +2020,25 @@ module nap_top_tb;
     wait_cycles(600);
     drain("overrun short packets");
     check_all("overrun short packets");
+
+    // STATUS reads receive busy while a packet is held in the receiver
+    for (int p = 0; p < N4; p++)
+      virtual_entries(p);
+    for (int p = 1; p < N4; p++)
+      for (int k = 0; k < 4; k++) begin
+        logic [31:0] d;
+        m_block[p] = 1;
+        rx_head_cyc[p] = -1;
+        inject_data(p, 0, 0, VIRTUAL_INDEX, k % 2);
+        while (rx_head_cyc[p] < 0)
+          @(posedge noc_clk);
+        wait_cycles(k * 7);
+        reg_read_check(port_reg(p, PREG_STATUS), d);
+        `CHECK(G_REGISTER, !d[2], ("port %0d STATUS %h with a packet held in the receiver", p, d))
+        m_block[p] = 0;
+        while (exp_deliveries[p] > 0 || m_open[p])
+          @(posedge noc_clk);
+      end
   endtask
 
   // TEST: TABLE WRITES AGAINST TRAFFIC
@@ -2213,6 +2358,50 @@ module nap_top_tb;
 
   // TEST: SCAN
 
+  // one register access clocked by noc_clk, as the register side runs in scan_mode
+  task automatic scan_reg_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
+    bit acked;
+    @(posedge noc_clk);
+    #0.2;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1;
+    acked = 0;
+    rdata = '0;
+    for (int n = 0; n < 100 && !acked; n++) begin
+      @(posedge noc_clk);
+      if (reg_ack) begin
+        acked = 1;
+        rdata = reg_rdata;
+        `CHECK(G_REGISTER, !reg_error, ("scan_mode access to %h ends with reg_error", addr))
+      end
+    end
+    `CHECK(G_REGISTER, acked, ("scan_mode access to %h on noc_clk gets no acknowledge", addr))
+    #0.2;
+    reg_req = 0;
+    for (int n = 0; n < 100 && reg_ack; n++)
+      @(posedge noc_clk);
+    `CHECK(G_REGISTER, !reg_ack, ("scan_mode access to %h: reg_ack stays high", addr))
+    #0.2;
+    reg_write = 0;
+    reg_addr = '0;
+    reg_wdata = '0;
+  endtask
+
+  // cfg_clk stops, so only noc_clk can complete these accesses
+  task automatic scan_registers();
+    logic [31:0] d;
+    cfg_clk_run = 0;
+    wait_cycles(20);
+    scan_reg_access(0, REG_ID, 32'd0, d);
+    `CHECK(G_REGISTER, d == ID_VALUE, ("ID reads %h in scan_mode, expected %h", d, ID_VALUE))
+    scan_reg_access(1, REG_SCRATCH, 32'h5CA9_0C1E, d);
+    scan_reg_access(0, REG_SCRATCH, 32'd0, d);
+    `CHECK(G_REGISTER, d == 32'h5CA9_0C1E, ("SCRATCH reads %h in scan_mode, expected 5ca90c1e", d))
+    cfg_clk_run = 1;
+  endtask
+
   task automatic test_scan();
     power_on(0);
     all_to_all(4, 0);
@@ -2225,6 +2414,8 @@ module nap_top_tb;
       @(posedge noc_clk);
       #0.2;
       scan_mode = 1;
+      if (round == 0)
+        scan_registers();
       for (int n = 0; n < 300; n++) begin
         @(posedge noc_clk);
         #0.2;
@@ -2440,7 +2631,7 @@ module nap_top_tb;
     N64 = 64;
     n_groups = NGROUPS;
     group_name = '{"clock", "link", "linkcredit", "header", "payload", "e2e", "delivery", "axi", "counter", "table",
-                   "register", "reset", "drain"};
+                   "register", "reset", "drain", "rate"};
     for (int g = 0; g < NGROUPS; g++) begin
       group_checks[g] = 0;
       group_fails[g] = 0;
@@ -2509,6 +2700,7 @@ module nap_top_tb;
       "reset_cfg": watchdog_cycles = 100000;
       "reset_both": watchdog_cycles = 100000;
       "regs": watchdog_cycles = 150000;
+      "noc": watchdog_cycles = 150000;
       default: watchdog_cycles = 60000;
     endcase
     $display("TEST %s seed %0d noc_clk period %0.3f ns", test, seed, period_ns);
@@ -2543,7 +2735,10 @@ module nap_top_tb;
   initial begin
     cfg_clk = 0;
     #0.3;
-    forever #5.0 cfg_clk = ~cfg_clk;
+    forever begin
+      #5.0;
+      cfg_clk = cfg_clk_run ? ~cfg_clk : 1'b0;
+    end
   end
 
   // DESIGN
