@@ -24,15 +24,15 @@ plusargs (``test=...``), and their state is in ``tb/pending`` and the README.
      - ``nap_rx_read`` takes any complete packet that is the oldest of its
        VC within its queue, preferring one whose first cell is in the
        current read bank, with an age limit.
-     - ``test=three_sources`` (three sources on three VCs into one queue,
-       receive rate)
+     - ``test=rate`` (three sources on three VCs into one queue: 963 flits
+       per 1000 cycles against 940)
    * - R2
      - One credit flit per received packet takes a transmit slot, so two-way
        full-rate traffic needs 18 cycles for 16 payload flits.
      - high
      - Returns ride in data headers to the same peer, and the rest are
        combined per peer into one credit flit on a count or a time-out.
-     - ``test=workload`` (credit-flit share)
+     - ``test=workload`` (credit-flit share 1.9%, over the plan's 1%, open)
    * - R3
      - A data header waited for its table check (about 8 noc_clk cycles)
        before its packet opened, and the time was never recovered.
@@ -40,7 +40,7 @@ plusargs (``test=...``), and their state is in ``tb/pending`` and the README.
      - Packets open at once and the check result is attached when it
        completes. ``nap_pkt`` looks up a packet's entry as soon as its first
        word is stored.
-     - ``test=back_to_back``
+     - ``test=rate`` (back-to-back full packets on one VC, 1000)
    * - R4
      - 48-byte frames both ways need three table accesses per two clk_div2
        cycles, and the table does one access a cycle.
@@ -48,20 +48,22 @@ plusargs (``test=...``), and their state is in ``tb/pending`` and the README.
      - A received packet's sequence check and returned credits are one
        access. Full rate holds from three payload flits, and the rate below
        that is stated in ``plan.rst``.
-     - ``test=short`` (measured against the stated rate)
+     - ``test=short`` (500, 750 and 1000 for 1, 2 and 3 payload flits, as
+       stated)
    * - R5
      - ``RX_DEPTH`` set by cell count alone could fall below the credit loop.
      - medium
      - The minimum depth is derived from the loop in ``plan.rst``, and
        ``RX_DEPTH`` is chosen between it and 12.
-     - ``plan.rst`` derivation, ``test=one_vc``
+     - ``plan.rst`` derivation, ``test=rate`` (one VC at ``RX_DEPTH`` 8)
    * - R6
      - With dividers held in reset no divided clock edge occurs in reset, so
        divided domains leave reset unknown.
      - high
      - Divider counters leave reset first. Logic resets follow two clk_div4
        periods later, at a clk_div4 boundary.
-     - four-state reset simulation (``make reset-sim``)
+     - four-state reset simulation in Icarus (not written yet); the bench
+       resets at minimum length from random starts (``test=reset_*``)
    * - R7
      - ``noc_rst_n`` alone in mid-traffic leaves the router's credit counters
        stale and the tables' sequence numbers old.
@@ -69,13 +71,13 @@ plusargs (``test=...``), and their state is in ``tb/pending`` and the README.
      - Credit counters start at zero, receivers give ``RX_DEPTH`` initial
        pulses per VC, the NoC resets with the block, and tables are cleared
        before traffic.
-     - ``test=resets``
+     - ``test=reset_noc``, ``test=reset_both``
    * - R8
      - Leaving ``scan_mode`` leaves dividers and slot counters out of phase.
      - medium
      - A reset must follow every exit from ``scan_mode``. Per-port clock
        gates never stop a divider, a slot counter or the reset logic.
-     - ``test=scan_exit``
+     - ``test=scan`` (scan mode and shift with random inputs, reset, traffic)
    * - R9
      - The link output budget seemed to cap noc_clk insertion near 385 ps.
      - none
@@ -113,8 +115,9 @@ plusargs (``test=...``), and their state is in ``tb/pending`` and the README.
      - high
      - ``nap_pkt`` stores each packet whole and sends the header only when
        the packet is complete, while the next one fills.
-     - ``test=axi_edges`` (source stopped mid-frame), link model
-       (``make model``)
+     - link model (``make model``: the early-sending variants deadlock);
+       ``test=corners`` (a packet held for credit holds nothing else up). A
+       bench run with a fabric stopped mid-frame is not written yet
    * - N3
      - ``TKEEP``, ``TDEST`` and ``TID`` were kept once per packet, but legal
        streams change them between beats.
@@ -122,7 +125,8 @@ plusargs (``test=...``), and their state is in ``tb/pending`` and the README.
      - A packet ends after any beat whose ``TKEEP`` is not all ones and
        before any change of ``TDEST`` or ``TID``. The header carries the
        last beat's full ``TKEEP``.
-     - ``test=axi_edges``
+     - ``test=corners`` (sparse and zero ``TKEEP``, beat-by-beat
+       ``TDEST``/``TID`` interleave)
    * - N4
      - Initial link credits are lost when the two ends of a link leave
        reset at different times.
@@ -130,7 +134,8 @@ plusargs (``test=...``), and their state is in ``tb/pending`` and the README.
      - Initial credits are given at a fixed delay from reset release, and
        the integration rule bounds when the router may give and must count
        credits.
-     - ``test=resets`` (router at both ends of its window)
+     - every run: the router model gives its initial credits at a random
+       cycle from 36 to 1,000 and the bench checks the block's at 250 to 272
    * - N5
      - A reset of one cluster with only its adjacent router ports leaves
        peers without credits and with packets that never end.
