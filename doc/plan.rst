@@ -450,4 +450,46 @@ and the macros), taking 3 mW per buffer macro and 1.5 mW per table macro.
 Partition size
 ~~~~~~~~~~~~~~
 
-Counted at the first synthesis, see ``runs/``.
+The first synthesis of ``nap_port`` at ``RX_DEPTH`` 8 gives 74,604 cells
+(9,873 um2), 16,247 of them flip-flops (``runs/port_place_1.rst``). The
+plan expected about 26,000. ``RX_DEPTH`` may only lie between the credit
+loop's 8 and 12, and 8 is the nearest to 26,000, so it stays 8 and the
+planned size is corrected to the measured count. Most of the partition is
+storage that the rates need: the link rings (3.6k flops), the packet store
+(3.1k) and the widen store (3.4k). ASAP7 has no enable flip-flop, so every
+held register also costs a multiplexer, which the transmit path avoids with
+row clock gates.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The core is sized for 62% utilization of the synthesized cell area:
+134.5 x 118.3 um (die 136.7 x 120.4 um), about the plan's aspect. The scan
+swap and port buffers bring placement to 69%. Pins are on M5 tracks:
+
+- north edge, west to east: register bus, buffer slice 0 and 1 data, link
+  transmit, buffer control, ``rst_in``, ``port_id``, ``noc_clk`` at the
+  exact centre, ``port_ready``, link receive, buffer slices 2 and 3, table,
+  so that each slice's 64 bits lie under that slice,
+- south edge: ``fab_s_*`` to the west, the scan ports in the middle,
+  ``fab_m_*`` to the east.
+
+The power grid has M1/M2 rails and M5 and M6 straps at 5.4 um. The M6
+straps are the partition's power pins. Signals route on M2 to M6.
+
+Top
+~~~
+
+The four partitions sit in port order on the south, all R0, with 8 um
+channels, over a strip of 20 rows for the fabric port buffers. The die is
+583.6 x 189.0 um. The band along the north is 60 um high and holds above
+partition p its buffer slice, as two facing pairs of ``fakeregfile_128x64``
+(MY and R0, pins facing across a 10.8 um channel that holds the slice's
+multiplexers), and table p. The register port's pins are on the west edge
+by the band, link pins on the north edge straight above their partition,
+and fabric pins on the south edge straight below it. M7 straps at 10.8 um
+cross the partitions' M6 pins, and the macros have M5 grids. Signals route
+on M2 to M7.

@@ -39,6 +39,16 @@ routing. RTL commits are those of this repository.
      - not routed
      - not routed
      - 12,782 cells synthesized, 33,221 placed; die 583.6 x 189.0 um
+   * - ``port_cts_1`` (`port_cts_1.rst`_)
+     - 17c8dac
+     - nap_port
+     - clock tree (partial)
+     - +65.9 / +72.6 / +217.8 before hold buffers
+     - 0
+     - +7.6 / +8.3 / +9.2 ps at FF
+     - global route stopped
+     - not routed
+     - 6,427 hold buffers; spread 37.3 ps, insertion 415 to 453 ps
    * - ``bench_1`` (`bench_1.rst`_)
      - 4b7adb3
      - nap_top RTL
@@ -72,6 +82,7 @@ routing. RTL commits are those of this repository.
 
 .. _port_place_1.rst: port_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
+.. _port_cts_1.rst: port_cts_1.rst
 .. _bench_1.rst: bench_1.rst
 .. _short_rate_1.rst: short_rate_1.rst
 .. _models_1.rst: models_1.rst

@@ -1,0 +1,245 @@
+set_thread_count $::env(NUM_CORES)
+source $::env(ASAP7_DIR)/liberty_suppressions.tcl
+
+# The stage runs in two sessions, one corner each: the tree and setup repair
+# at the slow corner, then hold repair at the fast one. With both corners in
+# one session a divided clock takes the slow latency up to its divider at the
+# fast corner too, which showed 60 ps of false hold misses on every crossing.
+set step [expr {[info exists ::env(CTS_STEP)] ? $::env(CTS_STEP) : "tree"}]
+set corner [expr {$step eq "hold" ? "fast" : "slow"}]
+define_corners $corner
+foreach lib [expr {$step eq "hold" ? $::env(ASAP7_FAST_LIBS) : $::env(ASAP7_SLOW_LIBS)}] {
+  read_liberty -corner $corner $lib
+}
+source /opt/signoff/sdc.tcl
+read_db $::env(PORT_BUILD)/[expr {$step eq "hold" ? "6_1_tree.odb" : "5_place.odb"}]
+if {$step eq "hold"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(PORT_SDC)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+source $::env(ASAP7_DIR)/setRC.tcl
+# The platform's clock wire estimate is 51 ohm/um, the tree is routed on M5 at 19.
+set_wire_rc -clock -layer M5
+set_dont_use $::env(ASAP7_DONT_USE)
+set block [ord::get_db_block]
+set clock_buffer BUFx12_ASAP7_75t_L
+
+proc slack_table {channel checks} {
+  foreach check $checks {
+    foreach clock {noc_clk clk_div2 clk_div4} {
+      set worst [find_timing_paths -path_delay $check -to [get_clocks $clock] -group_path_count 1]
+      set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+      set tns 0.0
+      set failing 0
+      foreach path [find_timing_paths -path_delay $check -to [get_clocks $clock] \
+                      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set tns [expr {$tns + [get_property $path slack]}]
+        incr failing
+      }
+      puts $channel [format "%-5s %-4s %-9s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" \
+        [expr {$check eq "max" ? "setup" : "hold"}] $::corner $clock $wns $tns $failing]
+    }
+  }
+}
+
+if {$step eq "hold"} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  global_connect
+  check_placement -verbose
+  estimate_parasitics -placement
+  write_db $::env(PORT_BUILD)/6_cts.odb
+  set report [open $::env(PORT_BUILD)/6_cts.hold.rpt w]
+  slack_table $report {min max}
+  close $report
+  puts [exec cat $::env(PORT_BUILD)/6_cts.hold.rpt]
+  sta::redirect_file_begin $::env(PORT_BUILD)/6_cts.hold.timing.rpt
+  report_clock_skew -hold
+  report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
+  sta::redirect_file_end
+  exit
+}
+
+# CLOCK GATES AT THE ROOT
+# The divider gates and the three datapath gates start beside the clock pin.
+# The tree builder then moves every gate but the clk_div4 divider toward its
+# sinks, which kept skew low but leaves 164 ps of slew on the clk_div4 gate.
+set divider_gates {u_clkdiv.u_gate_div2.u_icg u_clkdiv.u_gate_div4.u_icg}
+set root_gates [concat $divider_gates {u_gate_noc.u_icg u_gate_div2.u_icg u_gate_div4.u_icg}]
+set clock_pin [[$block findBTerm noc_clk] getBBox]
+set core [$block getCoreArea]
+set root_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+set root_y [expr {[$core yMax] - 1080}]
+set offset -4000
+foreach name $root_gates {
+  set inst [$block findInst $name]
+  $inst setLocation [expr {$root_x + $offset}] $root_y
+  $inst setPlacementStatus PLACED
+  incr offset 2000
+}
+detailed_placement
+estimate_parasitics -placement
+
+# CLOCK TREE
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable -repair_clock_nets
+
+# ROOT BALANCE
+# The tree builder balances each clock on its own and takes the divider gates'
+# clock pins for sinks of noc_clk, so it delays them to the noc_clk registers.
+# Those delay buffers are removed and the divider gates hang on the pin net.
+# The noc_clk tree is then delayed at its root to the divided clocks' mean.
+set port_net [[$block findBTerm noc_clk] getNet]
+set removed {}
+foreach name $divider_gates {
+  set net [[[$block findInst $name] findITerm CLK] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    lappend removed [[$driver getInst] getName]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+puts "removed [llength $removed] delay buffers ahead of the divider gates"
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+foreach name $divider_gates {
+  set pin [[$block findInst $name] findITerm CLK]
+  $pin disconnect
+  $pin connect $port_net
+}
+
+# Buffers left without a load after the move
+set idle 1
+while {$idle} {
+  set idle 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+      puts "removing idle clock buffer [$inst getName]"
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $inst
+      set idle 1
+    }
+  }
+}
+
+proc mean_latency {clocks} {
+  set latencies [::clock_arrival::latencies]
+  set sum 0.0
+  set count 0
+  foreach clock $clocks {
+    dict for {pin corners} [dict get $latencies $clock] {
+      set sum [expr {$sum + [dict get $corners slow]}]
+      incr count
+    }
+  }
+  return [expr {1e12 * $sum / $count}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set delay_count 0
+for {set round 0} {$round < 4} {incr round} {
+  set noc_mean [mean_latency noc_clk]
+  set divided_mean [mean_latency {clk_div2 clk_div4}]
+  set step [expr {$delay_count ? ($noc_mean - $start_mean) / $delay_count : 23.5}]
+  if {!$delay_count} {
+    set start_mean $noc_mean
+  }
+  set add [expr {round(($divided_mean - $noc_mean) / $step)}]
+  puts [format "root balance: noc_clk %.1f ps, divided %.1f ps, %d delay buffers, adding %d" \
+    $noc_mean $divided_mean $delay_count $add]
+  if {$add <= 0} {
+    break
+  }
+  for {set i 0} {$i < $add} {incr i} {
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      if {[[$iterm getInst] getName] ni $divider_gates} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    insert_buffer -net [$port_net getName] -load_pins $loads -buffer_cell $clock_buffer \
+      -buffer_name noc_clk_delay_$delay_count -net_name noc_clk_delay_$delay_count \
+      -location [list [expr {($root_x - 6000) / 1000.0}] [expr {$root_y / 1000.0}]]
+    incr delay_count
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Port budgets count from the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(PORT_SDC)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement
+global_connect
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+write_db $::env(PORT_BUILD)/6_1_tree.odb
+
+# REPORTS
+set report_file $::env(PORT_BUILD)/6_cts.rpt
+set report [open $report_file w]
+set latencies [::clock_arrival::latencies]
+set every {}
+foreach clock {noc_clk clk_div2 clk_div4} {
+  set times {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    lappend times [expr {1e12 * [dict get $corners $corner]}]
+  }
+  set times [lsort -real $times]
+  lappend every {*}$times
+  puts $report [format "%-9s insertion at SS: registers %5d  min %6.1f  mean %6.1f  max %6.1f  spread %5.1f ps" \
+    $clock [llength $times] [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+    [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+}
+set every [lsort -real $every]
+puts $report [format "all clocks spread at SS %.1f ps (%.1f to %.1f)" \
+  [expr {[lindex $every end] - [lindex $every 0]}] [lindex $every 0] [lindex $every end]]
+set slew 0.0
+set worst_pin ""
+foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == CLK"]] {
+  set value [get_property $pin slew_max]
+  if {$value > $slew} {
+    set slew $value
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts $report [format "worst clock pin slew at SS %.1f ps (%s)" $slew $worst_pin]
+slack_table $report {max min}
+close $report
+puts [exec cat $report_file]
+
+sta::redirect_file_begin $::env(PORT_BUILD)/6_cts.timing.rpt
+report_clock_latency -scenes slow
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes slow
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout
+sta::redirect_file_end
+report_design_area

@@ -1,0 +1,87 @@
+set_thread_count $::env(NUM_CORES)
+source $::env(ASAP7_DIR)/liberty_suppressions.tcl
+# Slow corner only: with the fast one beside it, divided clocks take slow
+# latency up to their dividers at the fast corner.
+define_corners slow
+foreach lib $::env(ASAP7_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+read_db $::env(PORT_BUILD)/6_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(PORT_SDC)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+source $::env(ASAP7_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# GLOBAL ROUTE
+# M2 carries the pin access and M3 the short jogs, so both keep more room
+# than the upper layers.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M6 0.25
+pin_access
+utl::teeStringBegin
+global_route -congestion_iterations 50 \
+  -congestion_report_file $::env(PORT_BUILD)/grt.congestion.rpt
+set route_log [utl::teeStringEnd]
+estimate_parasitics -global_routing
+write_db $::env(PORT_BUILD)/7_grt.odb
+write_guides $::env(PORT_BUILD)/7_grt.guide
+
+# REPORTS
+set report_file $::env(PORT_BUILD)/7_grt.rpt
+set report [open $report_file w]
+set usage 0
+foreach line [split $route_log \n] {
+  if {[string match "*Layer*Resource*Demand*" $line]} {
+    set usage 1
+  }
+  if {$usage} {
+    puts $report $line
+  }
+  if {$usage && [string match "Total*" [string trim $line]]} {
+    set usage 0
+  }
+}
+set latencies [::clock_arrival::latencies]
+set every {}
+foreach clock {noc_clk clk_div2 clk_div4} {
+  set times {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    lappend times [expr {1e12 * [dict get $corners slow]}]
+  }
+  set times [lsort -real $times]
+  lappend every {*}$times
+  puts $report [format "%-9s insertion at SS: min %6.1f  max %6.1f  spread %5.1f ps" \
+    $clock [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+}
+set every [lsort -real $every]
+puts $report [format "all clocks spread at SS %.1f ps" [expr {[lindex $every end] - [lindex $every 0]}]]
+foreach {check corner} {max slow min slow} {
+  foreach clock {noc_clk clk_div2 clk_div4} {
+    set worst [find_timing_paths -path_delay $check -to [get_clocks $clock] -scenes $corner -group_path_count 1]
+    set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+    set tns 0.0
+    set failing 0
+    foreach path [find_timing_paths -path_delay $check -to [get_clocks $clock] -scenes $corner \
+                    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      set tns [expr {$tns + [get_property $path slack]}]
+      incr failing
+    }
+    puts $report [format "%-5s %-4s %-9s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" \
+      [expr {$check eq "max" ? "setup" : "hold"}] $corner $clock $wns $tns $failing]
+  }
+}
+close $report
+puts [exec cat $report_file]
+
+sta::redirect_file_begin $::env(PORT_BUILD)/7_grt.timing.rpt
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes slow
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout
+sta::redirect_file_end
