@@ -229,9 +229,9 @@ index). Returns that find no such header are combined per peer into one
 credit flit on VC 3, sent between packets when the pending count for that
 peer reaches ``CREDIT_BATCH`` or its oldest return has waited
 ``CREDIT_WAIT`` ``clk_div2`` cycles (both in the port's ``CREDIT_CTRL``
-register). While a data packet to a peer waits in the block to be sent,
-and its lookup has not been refused for want of credit, the returns for
-that peer are kept for its header and leave in a credit flit only by the
+register). While a data packet to a peer waits in the block with its
+header not yet built, and its lookup has not been refused for want of
+credit, the returns for that peer are kept for its header and leave in a credit flit only by the
 ``CREDIT_WAIT`` rule. Credits added to an entry saturate at 16.
 
 A port can hold 16 packets of 8 cells. Software must grant at most 16

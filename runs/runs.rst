@@ -59,6 +59,16 @@ routing. RTL commits are those of this repository.
      -
      -
      - mutants 19 of 30 (all), 18 of 20 (control)
+   * - ``bench_2`` (`bench_2.rst`_)
+     - 17c8dac
+     - nap_top RTL
+     - bench, mutants
+     - tx 1000, rx 1000 flits per 1000 cycles
+     -
+     -
+     -
+     -
+     - mutants 25 of 30 (all), 18 of 20 (control)
    * - ``short_rate_1`` (`short_rate_1.rst`_)
      - 4b7adb3 to 17c8dac
      - nap_top RTL
@@ -84,5 +94,6 @@ routing. RTL commits are those of this repository.
 .. _top_place_1.rst: top_place_1.rst
 .. _port_cts_1.rst: port_cts_1.rst
 .. _bench_1.rst: bench_1.rst
+.. _bench_2.rst: bench_2.rst
 .. _short_rate_1.rst: short_rate_1.rst
 .. _models_1.rst: models_1.rst

@@ -1903,6 +1903,58 @@ module nap_top_tb;
     check_all("held packets");
   endtask
 
+  // Port 0 holds one granted packet to the virtual peer while link credit on
+  // its VC is held back, and returns for that peer reach CREDIT_BATCH. They
+  // must wait for the packet's header, because CREDIT_WAIT is far off. The
+  // packets sent ahead vary, so every store position takes the held packet.
+  task automatic held_packet_returns();
+    int flits_before;
+    int returns_before;
+    int my_epoch;
+    write_credit_ctrl(0, 1, 4000);
+    tbl[0][VIRTUAL_INDEX].credits = 5'd16;
+    write_entry(0, VIRTUAL_INDEX, tbl[0][VIRTUAL_INDEX], 0);
+    tbl[0][MANY_FIRST].credits = 5'd16;
+    write_entry(0, MANY_FIRST, tbl[0][MANY_FIRST], 0);
+    for (int i = 0; i < N4; i++) begin
+      while (tx_avail[0][0] < 8 || !traffic_idle() || !deliveries_done())
+        @(posedge noc_clk);
+      wait_cycles(20);
+      tx_hold[0][0] = 1;
+      my_epoch = epoch;
+      // fillers of exactly 8 flits, so the held packet finds no link credit
+      if (i == 0) begin
+        push_frame(0, my_epoch, 6'(VIRTUAL_INDEX), 8'h31, 2, KEEP_ALL >> 16, 1);
+      end else begin
+        push_frame(0, my_epoch, 6'(VIRTUAL_INDEX), 8'h33, 1, KEEP_ALL >> 48, 1);
+        push_frame(0, my_epoch, 6'(VIRTUAL_INDEX), 8'h34, 2, KEEP_ALL >> 48, 1);
+      end
+      // two packets to another peer fill the header queue of the serialiser
+      push_frame(0, my_epoch, 6'(MANY_FIRST), 8'h36, 1, random_keep(), 1);
+      push_frame(0, my_epoch, 6'(MANY_FIRST), 8'h37, 1, random_keep(), 1);
+      push_frame(0, my_epoch, 6'(VIRTUAL_INDEX), 8'h35, 1, random_keep(), 1);
+      while (tx_avail[0][0] > 0 || exptx[0].size() != 3 || sq[0].size() > 0 || s_have[0])
+        @(posedge noc_clk);
+      wait_cycles(60);
+      flits_before = exp_credit_flits[0];
+      returns_before = returned[0][VIRTUAL_INDEX];
+      inject_data(0, 0, 0);
+      while (!deliveries_done())
+        @(posedge noc_clk);
+      wait_cycles(400);
+      `CHECK(G_E2E, exp_credit_flits[0] == flits_before,
+             ("link0 sends a credit flit for entry %0d while a granted packet to that peer waits for link credit (pass %0d)",
+              VIRTUAL_INDEX, i))
+      tx_hold[0][0] = 0;
+      while (exptx[0].size() > 0)
+        @(posedge noc_clk);
+      `CHECK(G_E2E, exp_credit_flits[0] == flits_before && returned[0][VIRTUAL_INDEX] == returns_before + 1,
+             ("link0: the return for entry %0d does not ride in the held packet's header (pass %0d, %0d credit flits, %0d returned)",
+              VIRTUAL_INDEX, i, exp_credit_flits[0] - flits_before, returned[0][VIRTUAL_INDEX] - returns_before))
+    end
+    write_credit_ctrl(0, 2, 128);
+  endtask
+
   // TEST: NOC MODEL INJECTION
 
   task automatic test_noc();
@@ -1986,6 +2038,10 @@ module nap_top_tb;
     end
     drain("credit flood");
     check_all("credit flood");
+
+    held_packet_returns();
+    drain("held packet returns");
+    check_all("held packet returns");
   endtask
 
   // TEST: RECEIVER OUT OF CELLS

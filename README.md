@@ -66,6 +66,7 @@ tree is at SS with ideal clocks, uncertainty and 5% derates.
 | link rate, workload | 995 flits per 1000 cycles, tx and rx | 1000 tx, 1000 rx | `bench_1` |
 | short packets | 500 / 750 / 1000 for 1 / 2 / 3 payload flits (`plan.rst`) | 500 / 750 / 1000 | `short_rate_1` |
 | three sources into one queue | 940 (review R1) | 963 | `bench_1` |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 (open) | `bench_2` |
 | credit-flit share, two-way traffic | well under 1% (plan) | 1.9% | `bench_1` |
 | setup uncertainty | 3% of each period | in every SDC; `sdc` passes in early runs | CI |
 | hold uncertainty | 10 ps | in every SDC | CI |
@@ -95,8 +96,10 @@ levels.
 
 Open, each with its figure:
 
-- Mutants: 19 of 30 caught over all modules in `bench_1` (26 needed);
-  `tb/pending` holds the row while the bench's new tests are added.
+- Mutants: 25 of 30 caught over all modules in `bench_2` (26 needed), 18
+  of 20 in control logic (14 needed). The five survivors change no port
+  behaviour that a test can see (`runs/bench_2.rst`); the row stands in
+  `tb/pending`.
 - The partition is 74,604 cells against the planned 26,000, so the planned
   size is corrected. The receive rings, packet store and widen store are
   most of it.
