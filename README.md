@@ -57,8 +57,10 @@ starts from it.
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL of commit 17c8dac (flow) and
-4b7adb3 or later (bench); `runs/` has each record. Timing before the clock
+Figures come from the runs named. The RTL has not changed since commit
+17c8dac, on which every flow figure was made; the bench figures and mutants
+are from the bench of commit 06bc8f4 (`bench_2`, and CI's run of that
+commit from a clean checkout). `runs/` has each record. Timing before the clock
 tree is at SS with ideal clocks, uncertainty and 5% derates.
 
 | target | specification | result | run |
@@ -78,10 +80,10 @@ tree is at SS with ideal clocks, uncertainty and 5% derates.
 | channels between partitions | at most 10 um | 8 um | `top_place_1` |
 | placed WNS, partition | within 5% of each period | +181.9 / +153.6 / +424.5 ps | `port_place_1` |
 | placed WNS, top | within 5% of each period | +19.6 / +60.6 / +1,625 ps, cfg_clk +4,823 ps (estimate: partition view without its own tree) | `top_place_1` |
-| SLVT share | at most 35% of cells | partition 7.9% synthesized, 3.5% placed | `port_place_1` |
+| SLVT share | at most 35% of cells | partition 7.9% synthesized, 3.5% placed; top 21.4% synthesized | `port_place_1`, `top_place_1` |
 | routing layers | M1-M6 partition, M1-M7 top | set in the flows, not routed yet | |
-| insertion delay | 595 ps noc_clk, 714 ps divided | not measured yet | |
-| skew | 80 ps in a partition, 100 ps across | not measured yet | |
+| insertion delay | 595 ps noc_clk, 714 ps divided | partition alone 415 to 453 ps at SS from its pin (first tree, open faults); from the top pin not measured yet | `port_cts_1` |
+| skew | 80 ps in a partition, 100 ps across | partition 37.3 ps over all three clocks (first tree); across the hierarchy not measured yet | `port_cts_1` |
 | static IR drop | 3% a rail, 1.5% a level | not measured yet | |
 | dividers in phase, four-state reset | shown in Icarus | not run yet | |
 | sign-off, both levels and modes | SIGNOFF PASS | not run: no routed database | |
@@ -107,7 +109,10 @@ Open, each with its figure:
 - Packets of 3 to 8 flits on mixed VCs reach 778 to 959 of their fabric
   limit in the receive unit bench, because reading waits for a packet's
   first bank.
-- Clock trees, scan stitching, routing, GDS, hand-off views, flat timing,
+- The partition's first clock tree leaves the clk_div2 divider gate away
+  from the root and 164 ps of slew on the divider gates' clock pins (kit
+  limit 60 ps); global route has not finished (`port_cts_1`).
+- The top's clock tree, scan stitching, routing, GDS, hand-off views, flat timing,
   coverage and the project's own scripts for scan shift, four-state reset,
   insertion, skew and IR drop are not done. Icarus does not yet elaborate
   `nap_link_rx` and the top, which the four-state reset simulation needs.
