@@ -116,8 +116,9 @@ plusargs (``test=...``), and their state is in ``tb/pending`` and the README.
      - ``nap_pkt`` stores each packet whole and sends the header only when
        the packet is complete, while the next one fills.
      - link model (``make model``: the early-sending variants deadlock);
-       ``test=corners`` (a packet held for credit holds nothing else up). A
-       bench run with a fabric stopped mid-frame is not written yet
+       ``test=corners`` (a fabric stopped mid-frame for 2,000 clk_div4
+       cycles: 20 packets of another sender on the same VC pass, no header
+       leaves early, and the stopped port's returns leave in a credit flit)
    * - N3
      - ``TKEEP``, ``TDEST`` and ``TID`` were kept once per packet, but legal
        streams change them between beats.

@@ -228,7 +228,8 @@ and for each packet that it drops. A returned credit rides in the
 index). Returns that find no such header are combined per peer into one
 credit flit on VC 3, sent between packets when the pending count for that
 peer reaches ``CREDIT_BATCH`` or its oldest return has waited
-``CREDIT_WAIT`` ``clk_div2`` cycles (both in the port's ``CREDIT_CTRL``
+``CREDIT_WAIT`` ``clk_div2`` cycles, counted in quarters of
+``CREDIT_WAIT`` (so after three quarters to all of it) (both in the port's ``CREDIT_CTRL``
 register). While a data packet to a peer waits in the block with its
 header not yet built, and its lookup has not been refused for want of
 credit, the returns for that peer are kept for its header and leave in a credit flit only by the

@@ -1901,6 +1901,121 @@ module nap_top_tb;
     tbl[2][e23].tx_seq = tx_seq_next[2][e23];
     write_entry(2, e23, tbl[2][e23], 0);
     check_all("held packets");
+
+    midframe_stalls();
+  endtask
+
+  // Port 0's fabric stops after the first beat of a two-beat packet to port 2.
+  // The packet must stay in the block, so traffic from port 1 on the same VC
+  // still reaches port 2, and returns for port 2 still leave by CREDIT_WAIT.
+  task automatic midframe_stalls();
+    int e02;
+    int e12;
+    int e20;
+    int my_epoch;
+    int tx_before;
+    int rx_before;
+    int flits_before;
+    int returns_before;
+    int early_headers;
+    int n;
+    longint delivered_at;
+    e02 = eidx(0, 2);
+    e12 = eidx(1, 2);
+    e20 = eidx(2, 0);
+    s_gap_pct = '{default: 0};
+    m_stall_pct = '{default: 0};
+    my_epoch = epoch;
+
+    // both senders to port 2 on VC 1 and queue 3
+    tbl[0][e02].vc = 2'd1;
+    tbl[0][e02].queue = 3'd3;
+    tbl[0][e02].tx_seq = tx_seq_next[0][e02];
+    write_entry(0, e02, tbl[0][e02], 0);
+    tbl[1][e12].vc = 2'd1;
+    tbl[1][e12].queue = 3'd3;
+    tbl[1][e12].tx_seq = tx_seq_next[1][e12];
+    write_entry(1, e12, tbl[1][e12], 0);
+
+    // first beat only, then 2,000 clk_div4 cycles without s_tvalid
+    push_beat(0, my_epoch, random_data(), KEEP_ALL, 0, 6'(e02), 8'h51);
+    while (sq[0].size() > 0 || s_have[0])
+      @(posedge noc_clk);
+    tx_before = exp_tx_packets[0];
+    rx_before = exp_rx_packets[2];
+    fork
+      for (int i = 0; i < 20; i++)
+        push_frame(1, my_epoch, 6'(e12), 8'h60 + 8'(i), 1, random_keep(), 1);
+    join_none
+    early_headers = 0;
+    for (n = 0; n < 8000; n++) begin
+      @(posedge noc_clk);
+      if (exp_tx_packets[0] != tx_before || txo_data[0])
+        early_headers++;
+    end
+    `CHECK(G_LINK, early_headers == 0 && cut_beats[0] == 1,
+           ("link0 sends a data header to port 2 before the last beat of its packet is accepted (%0d cycles)", early_headers))
+    `CHECK(G_DELIVERY, exp_rx_packets[2] - rx_before == 20,
+           ("fab2_m delivers %0d of 20 packets from port 1 while port 0 holds half a packet on the same VC",
+            exp_rx_packets[2] - rx_before))
+    push_beat(0, my_epoch, random_data(), KEEP_ALL >> 7, 1, 6'(e02), 8'h51);
+    drain("stall after one beat");
+    `CHECK(G_DELIVERY, exp_rx_packets[2] - rx_before == 21,
+           ("fab2_m delivers %0d packets after port 0 completes its packet, expected 21", exp_rx_packets[2] - rx_before))
+    check_all("stall after one beat");
+
+    // port 2 holds 2 credits for port 0, and port 0 stops mid-frame to port 2
+    write_credit_ctrl(0, 16, 200);
+    tbl[2][e20].credits = 5'd2;
+    tbl[2][e20].tx_seq = tx_seq_next[2][e20];
+    write_entry(2, e20, tbl[2][e20], 0);
+    push_beat(0, my_epoch, random_data(), KEEP_ALL, 0, 6'(e02), 8'h52);
+    while (sq[0].size() > 0 || s_have[0])
+      @(posedge noc_clk);
+    tx_before = exp_tx_packets[0];
+    rx_before = exp_rx_packets[0];
+    flits_before = exp_credit_flits[0];
+    returns_before = returned[0][e02];
+    for (int i = 0; i < 2; i++)
+      push_frame(2, my_epoch, 6'(e20), 8'h70 + 8'(i), 1, KEEP_ALL, 1);
+    n = 0;
+    delivered_at = -1;
+    while (exp_rx_packets[0] - rx_before < 2 && n < 2000) begin
+      @(posedge noc_clk);
+      if (delivered_at < 0 && exp_rx_packets[0] != rx_before)
+        delivered_at = cyc;
+      n++;
+    end
+    `CHECK(G_DELIVERY, exp_rx_packets[0] - rx_before == 2, ("fab0_m takes %0d of 2 packets from port 2", exp_rx_packets[0] - rx_before))
+    n = 0;
+    while (exp_credit_flits[0] == flits_before && n < 2 * credit_wait[0] + 200) begin
+      @(posedge noc_clk);
+      n++;
+    end
+    `CHECK(G_E2E, exp_credit_flits[0] == flits_before + 1 && returned[0][e02] == returns_before + 2,
+           ("link0 with a packet to port 2 open at the fabric: %0d credit flits, %0d credits returned to port 2 within %0d cycles (CREDIT_WAIT %0d)",
+            exp_credit_flits[0] - flits_before, returned[0][e02] - returns_before, n, credit_wait[0]))
+    `CHECK(G_E2E, cyc - delivered_at <= 2 * credit_wait[0] + 100,
+           ("link0 returns credits for port 2 %0d cycles after the first delivery, CREDIT_WAIT is %0d clk_div2 cycles", cyc - delivered_at, credit_wait[0]))
+    reg_expect(G_COUNTER, port_reg(0, PREG_CREDIT_FLITS), 32'(exp_credit_flits[0]), '1, "port 0 CREDIT_FLITS during the stall");
+    wait_cycles(100);
+    `CHECK(G_TABLE, tbl[2][e20].credits == 5'd2, ("port 2 entry %0d holds %0d credits in the mirror, expected 2", e20, tbl[2][e20].credits))
+    check_entry(2, e20, "returns during the stall");
+
+    // a third packet uses a returned credit while port 0 is still stopped
+    push_frame(2, my_epoch, 6'(e20), 8'h72, 1, KEEP_ALL, 1);
+    n = 0;
+    while (exp_rx_packets[0] - rx_before < 3 && n < 2000) begin
+      @(posedge noc_clk);
+      n++;
+    end
+    `CHECK(G_DELIVERY, exp_rx_packets[0] - rx_before == 3 && exp_tx_packets[0] == tx_before && cut_beats[0] == 1,
+           ("fab0_m takes %0d of 3 packets from port 2 while its own packet to port 2 is open (%0d sent)",
+            exp_rx_packets[0] - rx_before, exp_tx_packets[0] - tx_before))
+    push_beat(0, my_epoch, random_data(), KEEP_ALL, 1, 6'(e02), 8'h52);
+    drain("returns during the stall");
+    write_credit_ctrl(0, 2, 128);
+    check_all("returns during the stall");
   endtask
 
   // Port 0 holds one granted packet to the virtual peer while link credit on

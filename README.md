@@ -106,6 +106,9 @@ Open, each with its figure:
   size is corrected. The receive rings, packet store and widen store are
   most of it.
 - Credit flits take 1.9% of the links in the workload, over the plan's 1%.
+- The bench's check that a credit flit does not leave before its wait can
+  pass without effect: its timestamp queue can hold stale entries. A
+  strict check of the wait rule is not in the bench yet.
 - Packets of 3 to 8 flits on mixed VCs reach 778 to 959 of their fabric
   limit in the receive unit bench, because reading waits for a packet's
   first bank.
