@@ -49,6 +49,26 @@ routing. RTL commits are those of this repository.
      - global route stopped
      - not routed
      - 6,427 hold buffers; spread 37.3 ps, insertion 415 to 453 ps
+   * - ``port_grt_1`` (`port_grt_1.rst`_)
+     - 17c8dac
+     - nap_port
+     - global route (place, tree, hold repair, global route)
+     - +191.4 / +168.3 / +390.5 placed; -39.8 / +49.8 / +48.8 after global route
+     - -74.1 (noc_clk)
+     - +25.3 / +7.3 / +41.4 (fast-corner repair)
+     - 1,662 gcells before the pin fix, none after
+     - not routed
+     - tree spread 121.3 ps
+   * - ``top_place_2`` (`top_place_2.rst`_)
+     - 17c8dac
+     - nap_top
+     - placement
+     - +73.4 / +89.5 / +1,620 (cfg_clk +4,838)
+     - 0
+     - not measured
+     - not routed
+     - not routed
+     - 32,685 placed cells, 2,804 um2
    * - ``bench_1`` (`bench_1.rst`_)
      - 4b7adb3
      - nap_top RTL
@@ -93,6 +113,8 @@ routing. RTL commits are those of this repository.
 .. _port_place_1.rst: port_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
 .. _port_cts_1.rst: port_cts_1.rst
+.. _port_grt_1.rst: port_grt_1.rst
+.. _top_place_2.rst: top_place_2.rst
 .. _bench_1.rst: bench_1.rst
 .. _bench_2.rst: bench_2.rst
 .. _short_rate_1.rst: short_rate_1.rst

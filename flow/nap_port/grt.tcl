@@ -16,13 +16,13 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # GLOBAL ROUTE
-# M2 carries the pin access and M3 the short jogs, so both keep more room
+# Pin access is left to the detailed router, since it took over seven
+# minutes here. M2 carries the pin access and M3 the short jogs, so both keep more room
 # than the upper layers.
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M6 0.25
-pin_access
 utl::teeStringBegin
 global_route -congestion_iterations 50 \
   -congestion_report_file $::env(PORT_BUILD)/grt.congestion.rpt

@@ -102,7 +102,26 @@ place_on_edge $north_west north $edge_low [expr {$centre - 0.5}]
 place_on_edge $north_east north [expr {$centre + 0.5}] $edge_high
 
 # SOUTH
-set south [concat [stream_ports s] [ports_matching {scan_in* scan_mode scan_en scan_out*}] [stream_ports m]]
+# The two streams alternate byte by byte along the whole edge. With the
+# input stream on the west half alone, its skid buffer packed into the
+# south-west corner and overflowed there in global routing.
+set stream_in [stream_ports s]
+set stream_out [stream_ports m]
+set south_west {}
+set south_east {}
+set controls [expr {[llength $stream_in] - 64 * 9}]
+set control_in [lrange $stream_in 0 [expr {$controls - 1}]]
+set control_out [lrange $stream_out 0 [expr {$controls - 1}]]
+for {set byte 0} {$byte < 64} {incr byte} {
+  set first [expr {$controls + 9 * $byte}]
+  set pair [concat [lrange $stream_in $first [expr {$first + 8}]] [lrange $stream_out $first [expr {$first + 8}]]]
+  if {$byte < 32} {
+    lappend south_west {*}$pair
+  } else {
+    lappend south_east {*}$pair
+  }
+}
+set south [concat $south_west $control_in [ports_matching {scan_in* scan_mode scan_en scan_out*}] $control_out $south_east]
 place_on_edge $south south $edge_low $edge_high
 
 set unplaced {}

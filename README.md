@@ -10,7 +10,7 @@ behind bit-sliced, time-slotted crossbars), the four destination tables
 (`fakeregfile_64x64`), the top divider, the reset controller and a register
 port on its own clock.
 
-![nap_top placed: four partitions on the south, buffer slices and tables in the band above](doc/images/nap_top_place.png)
+![nap_top placed: four partitions on the south, buffer slices and tables in the band above (run top_place_2)](doc/images/nap_top_place.png)
 
 The design is **not signed off**: both levels are synthesized at full size
 and placed on their floorplans, and the clock tree, routing, GDS and the
@@ -78,12 +78,12 @@ tree is at SS with ideal clocks, uncertainty and 5% derates.
 | top cells | about 18,000 | 12,782 synthesized, 6,075 port buffers added at placement | `top_place_1` |
 | partition utilization | 62% | 62.07% (core 134.5 x 118.3 um) | `port_place_1` |
 | channels between partitions | at most 10 um | 8 um | `top_place_1` |
-| placed WNS, partition | within 5% of each period | +181.9 / +153.6 / +424.5 ps | `port_place_1` |
-| placed WNS, top | within 5% of each period | +19.6 / +60.6 / +1,625 ps, cfg_clk +4,823 ps (estimate: partition view without its own tree) | `top_place_1` |
+| placed WNS, partition | within 5% of each period | +191.4 / +168.3 / +390.5 ps | `port_grt_1` (placement of `port_place_2`) |
+| placed WNS, top | within 5% of each period | +73.4 / +89.5 / +1,620 ps, cfg_clk +4,838 ps (estimate: partition view without its own tree) | `top_place_2` |
 | SLVT share | at most 35% of cells | partition 7.9% synthesized, 3.5% placed; top 21.4% synthesized | `port_place_1`, `top_place_1` |
-| routing layers | M1-M6 partition, M1-M7 top | set in the flows, not routed yet | |
-| insertion delay | 595 ps noc_clk, 714 ps divided | partition alone 415 to 453 ps at SS from its pin (first tree, open faults); from the top pin not measured yet | `port_cts_1` |
-| skew | 80 ps in a partition, 100 ps across | partition 37.3 ps over all three clocks (first tree); across the hierarchy not measured yet | `port_cts_1` |
+| routing layers | M1-M6 partition, M1-M7 top | partition globally routed on M2-M6 with no overflow; top not routed | `port_grt_1` |
+| insertion delay | 595 ps noc_clk, 714 ps divided | partition alone 368 to 489 ps at SS from its pin; from the top pin not measured yet | `port_grt_1` |
+| skew | 80 ps in a partition, 100 ps across | partition 121.3 ps over all three clocks (37.3 ps on the earlier placement, `port_cts_1`); across the hierarchy not measured yet | `port_grt_1` |
 | static IR drop | 3% a rail, 1.5% a level | not measured yet | |
 | dividers in phase, four-state reset | shown in Icarus | not run yet | |
 | sign-off, both levels and modes | SIGNOFF PASS | not run: no routed database | |
@@ -112,9 +112,11 @@ Open, each with its figure:
 - Packets of 3 to 8 flits on mixed VCs reach 778 to 959 of their fabric
   limit in the receive unit bench, because reading waits for a packet's
   first bank.
-- The partition's first clock tree leaves the clk_div2 divider gate away
-  from the root and 164 ps of slew on the divider gates' clock pins (kit
-  limit 60 ps); global route has not finished (`port_cts_1`).
+- The partition's clock tree misses skew (121.3 ps over all clocks against
+  80 ps), leaves the clk_div2 divider gate away from the root, and leaves
+  139 to 164 ps of slew on the divider gates' clock pins (kit limit 60 ps);
+  after global route noc_clk misses setup by 39.8 ps on 2 endpoints
+  (`port_cts_1`, `port_grt_1`).
 - The top's clock tree, scan stitching, routing, GDS, hand-off views, flat timing,
   coverage and the project's own scripts for scan shift, four-state reset,
   insertion, skew and IR drop are not done. Icarus does not yet elaborate
