@@ -1,14 +1,45 @@
 # CLOCK TREE AND GLOBAL ROUTE
-.PHONY: cts-nap_port grt-nap_port
+.PHONY: stitch-nap_port cts-nap_port grt-nap_port
+
+stitch-nap_port: $(PORT_BUILD)/5_1_stitch.odb
 
 cts-nap_port: $(PORT_BUILD)/6_cts.odb
 grt-nap_port: $(PORT_BUILD)/7_grt.odb
 
 port_corners = ASAP7_FAST_LIBS="$(ASAP7_FAST_LIBS)"
+port_stage = STAGE_BUILD=$(PORT_BUILD) STAGE_SDC=$(PORT_SDC) STAGE_SLOW_LIBS="$(ASAP7_SLOW_LIBS)" \
+  STAGE_FAST_LIBS="$(ASAP7_FAST_LIBS)" STAGE_CLOCKS="noc_clk clk_div2 clk_div4" TOP_LAYER=M6
 
-$(PORT_BUILD)/6_cts.odb: $(PORT_BUILD)/5_place.odb flow/nap_port/cts.tcl $(PORT_SDC) $(PORT_STAGE_TCL)
+$(PORT_BUILD)/5_1_stitch.odb: $(PORT_BUILD)/5_place.odb flow/nap_port/stitch.tcl flow/scan_stitch.tcl $(PORT_STAGE_TCL)
+	$(call port_openroad,flow/nap_port/stitch.tcl,stitch)
+
+$(PORT_BUILD)/6_cts.odb: $(PORT_BUILD)/5_1_stitch.odb flow/nap_port/cts.tcl $(PORT_SDC) $(PORT_STAGE_TCL)
 	$(call port_openroad,flow/nap_port/cts.tcl,cts,$(port_corners) CTS_STEP=tree)
 	$(call port_openroad,flow/nap_port/cts.tcl,cts.hold,$(port_corners) CTS_STEP=hold)
 
-$(PORT_BUILD)/7_grt.odb: $(PORT_BUILD)/6_cts.odb flow/nap_port/grt.tcl $(PORT_SDC) $(PORT_STAGE_TCL)
-	$(call port_openroad,flow/nap_port/grt.tcl,grt,$(port_corners))
+$(PORT_BUILD)/7_grt.odb: $(PORT_BUILD)/6_cts.odb flow/grt.tcl $(PORT_SDC) $(PORT_STAGE_TCL)
+	$(call port_openroad,flow/grt.tcl,grt,$(port_stage) GRT_STEP=route STAGE_IN=$(PORT_BUILD)/6_cts.odb STAGE_OUT=$(PORT_BUILD)/7_1_grt.odb)
+	$(call port_openroad,flow/grt.tcl,grt.hold,$(port_stage) GRT_STEP=hold STAGE_IN=$(PORT_BUILD)/7_1_grt.odb STAGE_OUT=$@)
+
+# DETAILED ROUTE, FILL AND GDS
+.PHONY: route-nap_port gds-nap_port
+
+route-nap_port: $(PORT_BUILD)/6_final.odb
+gds-nap_port: $(PORT_BUILD)/6_final.gds
+
+$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/7_grt.odb flow/route.tcl $(PORT_SDC) $(PORT_STAGE_TCL)
+	$(call port_openroad,flow/route.tcl,route,$(port_stage) STAGE_IN=$<)
+
+$(PORT_BUILD)/6_final.spef $(PORT_BUILD)/6_final.v: $(PORT_BUILD)/6_final.odb
+
+# The layer file names its LEFs relative to the DEF's folder, so both are
+# written beside the DEF; streamed from elsewhere the GDS would lose its vias.
+$(PORT_BUILD)/6_final.gds: $(PORT_BUILD)/6_final.odb
+	cp $(ASAP7_TECH_LEF) $(PORT_BUILD)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(PORT_BUILD)/klayout.lyt --lef-files $(PORT_BUILD)/klayout_tech.lef $(ASAP7_CELL_LEFS) \
+	  --reference-dir $(PORT_BUILD)
+	GDS_ALLOW_EMPTY= klayout -zz -rd design_name=nap_port -rd in_def=$(PORT_BUILD)/6_final.def \
+	  -rd in_files="$(ASAP7_CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(PORT_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PORT_BUILD)/gds.log

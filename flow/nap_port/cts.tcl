@@ -12,7 +12,7 @@ foreach lib [expr {$step eq "hold" ? $::env(ASAP7_FAST_LIBS) : $::env(ASAP7_SLOW
   read_liberty -corner $corner $lib
 }
 source /opt/signoff/sdc.tcl
-read_db $::env(PORT_BUILD)/[expr {$step eq "hold" ? "6_1_tree.odb" : "5_place.odb"}]
+read_db $::env(PORT_BUILD)/[expr {$step eq "hold" ? "6_1_tree.odb" : "5_1_stitch.odb"}]
 if {$step eq "hold"} {
   set ::clock_tree_built 1
 }
@@ -44,10 +44,13 @@ proc slack_table {channel checks} {
   }
 }
 
+# The hold delay cells, which the synthesis list bars, are freed for hold
+# repair: buffers alone took about 11,000 cells, most on the scan inputs.
 if {$step eq "hold"} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 5
   detailed_placement
   global_connect
   check_placement -verbose
@@ -65,34 +68,38 @@ if {$step eq "hold"} {
 }
 
 # CLOCK GATES AT THE ROOT
-# The divider gates and the three datapath gates start beside the clock pin.
-# The tree builder then moves every gate but the clk_div4 divider toward its
-# sinks, which kept skew low but leaves 164 ps of slew on the clk_div4 gate.
+# The divider gates and the three datapath gates stand in a row beside the
+# clock pin, fixed there, so that the three trees start from one point. They
+# are upsized, since each drives the top of a tree rather than a few flops.
 set divider_gates {u_clkdiv.u_gate_div2.u_icg u_clkdiv.u_gate_div4.u_icg}
 set root_gates [concat $divider_gates {u_gate_noc.u_icg u_gate_div2.u_icg u_gate_div4.u_icg}]
+set root_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
 set clock_pin [[$block findBTerm noc_clk] getBBox]
 set core [$block getCoreArea]
 set root_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
 set root_y [expr {[$core yMax] - 1080}]
-set offset -4000
+set offset -6000
 foreach name $root_gates {
   set inst [$block findInst $name]
+  $inst swapMaster $root_gate_master
   $inst setLocation [expr {$root_x + $offset}] $root_y
   $inst setPlacementStatus PLACED
-  incr offset 2000
+  incr offset 3000
 }
 detailed_placement
+foreach name $root_gates {
+  [$block findInst $name] setPlacementStatus FIRM
+}
 estimate_parasitics -placement
 
 # CLOCK TREE
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -balance_levels -repair_clock_nets
 
 # ROOT BALANCE
 # The tree builder balances each clock on its own and takes the divider gates'
 # clock pins for sinks of noc_clk, so it delays them to the noc_clk registers.
 # Those delay buffers are removed and the divider gates hang on the pin net.
-# The noc_clk tree is then delayed at its root to the divided clocks' mean.
 set port_net [[$block findBTerm noc_clk] getNet]
 set removed {}
 foreach name $divider_gates {
@@ -152,33 +159,50 @@ proc mean_latency {clocks} {
   return [expr {1e12 * $sum / $count}]
 }
 
+# Each clock's mean insertion is brought to the latest of the three by
+# buffers at its root: on the pin net for noc_clk, behind the divider gate for
+# a divided clock.
+proc root_loads {net skip} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $skip} {
+      continue
+    }
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return $loads
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set delay_count 0
+set delay_step 23.5
 for {set round 0} {$round < 4} {incr round} {
-  set noc_mean [mean_latency noc_clk]
-  set divided_mean [mean_latency {clk_div2 clk_div4}]
-  set step [expr {$delay_count ? ($noc_mean - $start_mean) / $delay_count : 23.5}]
-  if {!$delay_count} {
-    set start_mean $noc_mean
+  set means [dict create]
+  foreach clock {noc_clk clk_div2 clk_div4} {
+    dict set means $clock [mean_latency $clock]
   }
-  set add [expr {round(($divided_mean - $noc_mean) / $step)}]
-  puts [format "root balance: noc_clk %.1f ps, divided %.1f ps, %d delay buffers, adding %d" \
-    $noc_mean $divided_mean $delay_count $add]
-  if {$add <= 0} {
-    break
-  }
-  for {set i 0} {$i < $add} {incr i} {
-    set loads {}
-    foreach iterm [$port_net getITerms] {
-      if {[[$iterm getInst] getName] ni $divider_gates} {
-        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set latest [lindex [lsort -real [dict values $means]] end]
+  puts [format "root balance round %d: noc_clk %.1f, clk_div2 %.1f, clk_div4 %.1f ps" $round \
+    [dict get $means noc_clk] [dict get $means clk_div2] [dict get $means clk_div4]]
+  set added 0
+  foreach clock {noc_clk clk_div2 clk_div4} gate [list "" {*}$divider_gates] {
+    set add [expr {int(floor(($latest - [dict get $means $clock]) / $delay_step + 0.3))}]
+    for {set i 0} {$i < $add} {incr i} {
+      if {$gate eq ""} {
+        set net $port_net
+      } else {
+        set net [[[$block findInst $gate] findITerm GCLK] getNet]
       }
+      insert_buffer -net [$net getName] -load_pins [root_loads $net $divider_gates] \
+        -buffer_cell $clock_buffer -buffer_name ${clock}_delay_$delay_count -net_name ${clock}_delay_$delay_count \
+        -location [list [expr {$root_x / 1000.0}] [expr {($root_y - 2160) / 1000.0}]]
+      incr delay_count
+      incr added
     }
-    insert_buffer -net [$port_net getName] -load_pins $loads -buffer_cell $clock_buffer \
-      -buffer_name noc_clk_delay_$delay_count -net_name noc_clk_delay_$delay_count \
-      -location [list [expr {($root_x - 6000) / 1000.0}] [expr {$root_y / 1000.0}]]
-    incr delay_count
+  }
+  if {!$added} {
+    break
   }
   estimate_parasitics -placement
 }

@@ -39,25 +39,23 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) sdc/nap_top.func.sdc $(TOP_FLOW)/config.mk $(
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
 
 # PARTITION VIEWS
-# Written from the partition's latest stage, one corner a session.
-NAP_PORT_STAGES = 5_place 4_place 4_scan 3_scan 3_pdn 2_floorplan
-NAP_PORT_VIEW_DB ?= $(firstword $(wildcard $(patsubst %,build/nap_port/%.odb,$(NAP_PORT_STAGES))))
+# Written from the routed partition and its extracted parasitics, one corner a
+# session: with several corners loaded the fast view takes the slow
+# clock-to-output and hides hold misses at the top.
+NAP_PORT_FINAL = build/nap_port/6_final
 
 .PHONY: abstract-nap_port
 abstract-nap_port: $(TOP_VIEWS)/nap_port.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/nap_port_$(corner).lib)
 
-$(TOP_VIEWS)/nap_port.lef: $(TOP_VIEWS)/nap_port_estimate.odb
-
-$(TOP_VIEWS)/nap_port_estimate.odb: $(NAP_PORT_VIEW_DB) $(TOP_FLOW)/view_estimate.tcl $(TOP_FLOW)/nap_port_view.sdc
-	@test -n "$(NAP_PORT_VIEW_DB)" || { echo "no partition database under build/nap_port"; exit 1; }
+$(TOP_VIEWS)/nap_port.lef: $(NAP_PORT_FINAL).odb $(TOP_FLOW)/abstract.tcl
 	mkdir -p $(TOP_VIEWS)
-	VIEW_DB=$(NAP_PORT_VIEW_DB) VIEW_LIBS="$(ASAP7_SLOW_LIBS)" VIEW_SDC=$(TOP_FLOW)/nap_port_view.sdc \
-	VIEW_LEF=$(TOP_VIEWS)/nap_port.lef VIEW_OUT=$@ VIEW_DONT_USE="$(ASAP7_DONT_USE)" \
-	$(TOP_TIMED) $(TOP_VIEWS)/estimate.time $(TOP_OPENROAD) -log $(TOP_VIEWS)/estimate.log $(TOP_FLOW)/view_estimate.tcl
+	VIEW_DB=$(NAP_PORT_FINAL).odb VIEW_LEF=$@ VIEW_LIBS="$(ASAP7_SLOW_LIBS)" \
+	$(TOP_TIMED) $(TOP_VIEWS)/abstract_lef.time $(TOP_OPENROAD) -log $(TOP_VIEWS)/abstract_lef.log $(TOP_FLOW)/abstract.tcl
 
-$(TOP_VIEWS)/nap_port_%.lib: $(TOP_VIEWS)/nap_port_estimate.odb $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/nap_port_view.sdc
-	VIEW_DB=$< VIEW_CORNER=$* VIEW_LIBS="$(call asap7_libs,$(call top_kit_corner,$*))" \
-	VIEW_SDC=$(TOP_FLOW)/nap_port_view.sdc VIEW_LIB=$@ \
+$(TOP_VIEWS)/nap_port_%.lib: $(NAP_PORT_FINAL).odb $(NAP_PORT_FINAL).spef $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/nap_port_view.sdc
+	mkdir -p $(TOP_VIEWS)
+	VIEW_DB=$(NAP_PORT_FINAL).odb VIEW_SPEF=$(NAP_PORT_FINAL).spef VIEW_CORNER=$* \
+	VIEW_LIBS="$(call asap7_libs,$(call top_kit_corner,$*))" VIEW_SDC=$(TOP_FLOW)/nap_port_view.sdc VIEW_LIB=$@ \
 	$(TOP_TIMED) $(TOP_VIEWS)/abstract_$*.time $(TOP_OPENROAD) -log $(TOP_VIEWS)/abstract_$*.log $(TOP_FLOW)/abstract.tcl
 
 # OWN STAGES
@@ -91,7 +89,58 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FL
 	$(TOP_ENV) TOP_IN=$< TOP_OUT=$@ TOP_REPORT=$(TOP_BUILD)/place_report.txt \
 	  $(TOP_TIMED) $(TOP_BUILD)/place.time $(TOP_OPENROAD) -log $(TOP_BUILD)/4_place.log $(TOP_FLOW)/place.tcl
 
+# SCAN CHAINS
+.PHONY: stitch-nap_top
+stitch-nap_top: $(TOP_BUILD)/4_1_stitch.odb
+
+$(TOP_BUILD)/4_1_stitch.odb: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/stitch.tcl flow/scan_stitch.tcl
+	$(TOP_ENV) TOP_IN=$< TOP_OUT=$@ $(TOP_TIMED) $(TOP_BUILD)/stitch.time $(TOP_OPENROAD) -log $(TOP_BUILD)/4_1_stitch.log $(TOP_FLOW)/stitch.tcl
+
 # LAYOUT PICTURE
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/picture.tcl $(TOP_FLOW)/picture.py
 	TOP_IN=$< TOP_SHAPES=$(TOP_BUILD)/place_shapes.txt $(TOP_OPENROAD) $(TOP_FLOW)/picture.tcl
 	klayout -zz -rd shapes=$(TOP_BUILD)/place_shapes.txt -rd image=$@ -r $(TOP_FLOW)/picture.py
+
+# CLOCK TREES, ROUTING AND GDS
+# The trees are balanced to the routed partition's mean noc_clk insertion.
+TOP_FAST_ENV = TOP_LIBS="$(ASAP7_FAST_LIBS) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/nap_port_fast.lib"
+top_stage = STAGE_BUILD=$(TOP_BUILD) STAGE_SDC=sdc/nap_top.func.sdc \
+  STAGE_SLOW_LIBS="$(ASAP7_SLOW_LIBS) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/nap_port_slow.lib" \
+  STAGE_FAST_LIBS="$(ASAP7_FAST_LIBS) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/nap_port_fast.lib" \
+  STAGE_CLOCKS="noc_clk clk_div2 cfg_clk" TOP_LAYER=M7 ASAP7_DIR=$(ASAP7_DIR) \
+  ASAP7_DONT_USE="$(ASAP7_DONT_USE)" NUM_CORES=$(NUM_CORES)
+port_latency = $$(awk '$$1 == "noc_clk" { print $$7 }' $(NAP_PORT_FINAL).latency)
+
+.PHONY: cts-nap_top grt-nap_top route-nap_top gds-nap_top
+cts-nap_top: $(TOP_BUILD)/5_cts.odb
+grt-nap_top: $(TOP_BUILD)/7_grt.odb
+route-nap_top: $(TOP_BUILD)/6_final.odb
+gds-nap_top: $(TOP_BUILD)/6_final.gds
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_1_stitch.odb $(TOP_FLOW)/cts.tcl sdc/nap_top.func.sdc $(NAP_PORT_FINAL).odb
+	$(TOP_ENV) TOP_IN=$< TOP_OUT=$(TOP_BUILD)/5_1_tree.odb CTS_STEP=tree PORT_LATENCY_PS=$(port_latency) \
+	  $(TOP_TIMED) $(TOP_BUILD)/cts.time $(TOP_OPENROAD) -log $(TOP_BUILD)/5_cts.log $(TOP_FLOW)/cts.tcl
+	$(TOP_ENV) $(TOP_FAST_ENV) TOP_IN=$(TOP_BUILD)/5_1_tree.odb TOP_OUT=$@ CTS_STEP=hold \
+	  $(TOP_TIMED) $(TOP_BUILD)/cts_hold.time $(TOP_OPENROAD) -log $(TOP_BUILD)/5_cts.hold.log $(TOP_FLOW)/cts.tcl
+
+$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/5_cts.odb flow/grt.tcl sdc/nap_top.func.sdc
+	$(top_stage) GRT_STEP=route STAGE_IN=$< STAGE_OUT=$(TOP_BUILD)/7_1_grt.odb \
+	  $(TOP_TIMED) $(TOP_BUILD)/grt.time $(TOP_OPENROAD) -log $(TOP_BUILD)/7_grt.log flow/grt.tcl
+	$(top_stage) GRT_STEP=hold STAGE_IN=$(TOP_BUILD)/7_1_grt.odb STAGE_OUT=$@ \
+	  $(TOP_TIMED) $(TOP_BUILD)/grt_hold.time $(TOP_OPENROAD) -log $(TOP_BUILD)/7_grt.hold.log flow/grt.tcl
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/7_grt.odb flow/route.tcl sdc/nap_top.func.sdc
+	$(top_stage) STAGE_IN=$< $(TOP_TIMED) $(TOP_BUILD)/route.time $(TOP_OPENROAD) -log $(TOP_BUILD)/route.log flow/route.tcl
+
+$(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
+
+# The register files have no layout, so their cells are allowed empty.
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(NAP_PORT_FINAL).gds
+	cp $(ASAP7_TECH_LEF) $(TOP_BUILD)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_BUILD)/klayout_tech.lef $(ASAP7_CELL_LEFS) \
+	  $(TOP_MACRO_LEFS) $(TOP_VIEWS)/nap_port.lef --reference-dir $(TOP_BUILD)
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=nap_top -rd in_def=$(TOP_BUILD)/6_final.def \
+	  -rd in_files="$(ASAP7_CELL_GDS) $(NAP_PORT_FINAL).gds" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/gds.log

@@ -1,38 +1,79 @@
 set_thread_count $::env(NUM_CORES)
 source $::env(ASAP7_DIR)/liberty_suppressions.tcl
-# Slow corner only: with the fast one beside it, divided clocks take slow
-# latency up to their dividers at the fast corner.
-define_corners slow
-foreach lib $::env(ASAP7_SLOW_LIBS) {
-  read_liberty -corner slow $lib
+set build $::env(STAGE_BUILD)
+set top_layer $::env(TOP_LAYER)
+# Two sessions of one corner each, as in the tree stage: global route and
+# setup repair at the slow corner, then hold repair at the fast one.
+set step [expr {[info exists ::env(GRT_STEP)] ? $::env(GRT_STEP) : "route"}]
+set corner [expr {$step eq "hold" ? "fast" : "slow"}]
+define_corners $corner
+foreach lib [expr {$step eq "hold" ? $::env(STAGE_FAST_LIBS) : $::env(STAGE_SLOW_LIBS)}] {
+  read_liberty -corner $corner $lib
 }
-read_db $::env(PORT_BUILD)/6_cts.odb
+read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
-read_sdc $::env(PORT_SDC)
+read_sdc $::env(STAGE_SDC)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 source $::env(ASAP7_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+set_dont_use $::env(ASAP7_DONT_USE)
 set block [ord::get_db_block]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+if {$step eq "hold"} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin 5
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  write_db $::env(STAGE_OUT)
+  sta::redirect_file_begin $build/7_grt.hold.rpt
+  report_worst_slack -min
+  report_worst_slack -max
+  report_tns
+  report_checks -path_delay min -group_path_count 3 -digits 1
+  sta::redirect_file_end
+  puts [exec head -4 $build/7_grt.hold.rpt]
+  exit
+}
 
 # GLOBAL ROUTE
 # Pin access is left to the detailed router, since it took over seven
 # minutes here. M2 carries the pin access and M3 the short jogs, so both keep more room
 # than the upper layers.
-set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M6 0.25
+set_global_routing_layer_adjustment M4-$top_layer 0.25
 utl::teeStringBegin
 global_route -congestion_iterations 50 \
-  -congestion_report_file $::env(PORT_BUILD)/grt.congestion.rpt
+  -congestion_report_file $build/grt.congestion.rpt
 set route_log [utl::teeStringEnd]
 estimate_parasitics -global_routing
-write_db $::env(PORT_BUILD)/7_grt.odb
-write_guides $::env(PORT_BUILD)/7_grt.guide
+
+# REPAIR ON ROUTES
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $build/7_grt.antenna.rpt
+global_connect
+estimate_parasitics -global_routing
+write_db $::env(STAGE_OUT)
 
 # REPORTS
-set report_file $::env(PORT_BUILD)/7_grt.rpt
+set report_file $build/7_grt.rpt
 set report [open $report_file w]
 set usage 0
 foreach line [split $route_log \n] {
@@ -48,7 +89,7 @@ foreach line [split $route_log \n] {
 }
 set latencies [::clock_arrival::latencies]
 set every {}
-foreach clock {noc_clk clk_div2 clk_div4} {
+foreach clock $::env(STAGE_CLOCKS) {
   set times {}
   dict for {pin corners} [dict get $latencies $clock] {
     lappend times [expr {1e12 * [dict get $corners slow]}]
@@ -60,8 +101,8 @@ foreach clock {noc_clk clk_div2 clk_div4} {
 }
 set every [lsort -real $every]
 puts $report [format "all clocks spread at SS %.1f ps" [expr {[lindex $every end] - [lindex $every 0]}]]
-foreach {check corner} {max slow min slow} {
-  foreach clock {noc_clk clk_div2 clk_div4} {
+foreach check {max min} {
+  foreach clock $::env(STAGE_CLOCKS) {
     set worst [find_timing_paths -path_delay $check -to [get_clocks $clock] -scenes $corner -group_path_count 1]
     set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
     set tns 0.0
@@ -78,7 +119,7 @@ foreach {check corner} {max slow min slow} {
 close $report
 puts [exec cat $report_file]
 
-sta::redirect_file_begin $::env(PORT_BUILD)/7_grt.timing.rpt
+sta::redirect_file_begin $build/7_grt.timing.rpt
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes slow
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1

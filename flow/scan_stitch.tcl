@@ -1,0 +1,158 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count $::env(SCAN_CHAINS)
+set port_offset $::env(SCAN_PORT_OFFSET)
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set si_net [$block findNet scan_si_low]
+$si_net setDoNotTouch 0
+
+# CLOCK BRANCHES
+# A branch is the tree below one root gate or the clock pin. The leaf gates
+# inside a branch are balanced with it, so only a change of root branch gets a
+# lockup latch.
+set root_nets $::env(SCAN_ROOT_NETS)
+proc branch_of {net} {
+  while {[$net getName] ni $::root_nets} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "clock net [$net getName] reaches no root branch"
+    }
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  return [$net getName]
+}
+
+set flops {}
+set branch_count [dict create]
+foreach iterm [$si_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set branch [branch_of [[$inst findITerm CLK] getNet]]
+  dict incr branch_count $branch
+  set box [$inst getBBox]
+  lappend flops [list $inst $branch [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set total [llength $flops]
+puts "stitching $total flops into $chain_count chains"
+
+# STRIPES
+# Flops are cut into vertical stripes of equal count, one chain each, and the
+# chains take the scan ports in the order of their pins from west to east.
+set flops [lsort -integer -index 2 $flops]
+set ports {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set index [expr {$port_offset + $k}]
+  set pin [$block findBTerm "scan_in\[$index\]"]
+  lappend ports [list $index [[$pin getBBox] xMin]]
+}
+set ports [lsort -integer -index 1 $ports]
+
+# Synchroniser first stages never start or end a chain.
+set sync_pattern $::env(SCAN_SYNC_PATTERN)
+proc is_sync {flop} {
+  expr {$::sync_pattern ne "" && [string match $::sync_pattern [[lindex $flop 0] getName]]}
+}
+
+set report [open $::env(SCAN_REPORT) w]
+set lockups 0
+for {set k 0} {$k < $chain_count} {incr k} {
+  set first [expr {$k * $total / $chain_count}]
+  set last [expr {($k + 1) * $total / $chain_count - 1}]
+  set stripe [lrange $flops $first $last]
+
+  # Each branch in turn, up and down the stripe
+  set order {}
+  set upward 1
+  foreach branch $root_nets {
+    set members [lsearch -all -inline -index 1 -exact $stripe $branch]
+    if {![llength $members]} {
+      continue
+    }
+    lappend order {*}[lsort -integer [expr {$upward ? "-increasing" : "-decreasing"}] -index 3 $members]
+    set upward [expr {!$upward}]
+  }
+  foreach end {0 end} step {1 -1} {
+    set index [expr {$end eq "end" ? [llength $order] - 1 : 0}]
+    set other $index
+    while {[is_sync [lindex $order $other]]} {
+      incr other $step
+    }
+    set swap [lindex $order $other]
+    lset order $other [lindex $order $index]
+    lset order $index $swap
+  }
+
+  # Scan input buffer
+  set index [lindex $ports $k 0]
+  set in_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set in_buffer [odb::dbInst_create $block $buffer_master scan_in_${index}_input]
+  set pin_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+  $in_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 1080}]
+  $in_buffer setPlacementStatus PLACED
+  [$in_buffer findITerm A] connect $in_net
+  set chain_net [odb::dbNet_create $block scan_in_${index}_chain]
+  [$in_buffer findITerm Y] connect $chain_net
+
+  set previous ""
+  set chain_lockups 0
+  foreach flop $order {
+    lassign $flop inst branch
+    if {$previous ne "" && $branch ne [lindex $previous 1]} {
+      set source [lindex $previous 0]
+      set latch [odb::dbInst_create $block $lockup_master scan_lockup_${index}_$chain_lockups]
+      set box [$source getBBox]
+      $latch setLocation [$box xMin] [$box yMin]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm CLK] connect [[$source findITerm CLK] getNet]
+      [$latch findITerm D] connect $chain_net
+      set chain_net [odb::dbNet_create $block scan_lockup_${index}_${chain_lockups}_q]
+      [$latch findITerm Q] connect $chain_net
+      incr chain_lockups
+    }
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $chain_net
+    set qn [$inst findITerm QN]
+    set chain_net [$qn getNet]
+    if {$chain_net eq "NULL"} {
+      set chain_net [odb::dbNet_create $block scan_qn_[$inst getId]]
+      $qn connect $chain_net
+    }
+    set previous $flop
+  }
+
+  # Scan output: the port buffer leaves the RTL's constant for the last flop.
+  set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set out_buffer [[$out_net getFirstOutput] getInst]
+  set out_pin [$out_buffer findITerm A]
+  set tie_net [$out_pin getNet]
+  $out_pin disconnect
+  $out_pin connect $chain_net
+  if {[llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $tie_net
+  }
+
+  incr lockups $chain_lockups
+  puts $report [format "chain %2d  scan_in\[%d\]  flops %5d  lockup latches %d  first %s  last %s" \
+    $k $index [llength $order] $chain_lockups [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+}
+dict for {branch count} $branch_count {
+  puts $report [format "branch %-20s flops %6d" $branch $count]
+}
+puts $report "flops $total, chains $chain_count, lockup latches $lockups"
+close $report
+
+# The tie of the unstitched scan inputs is left without a load.
+if {[llength [$si_net getITerms]] != 1} {
+  error "[expr {[llength [$si_net getITerms]] - 1}] scan inputs left on the tie net"
+}
+set tie [[lindex [$si_net getITerms] 0] getInst]
+odb::dbNet_destroy $si_net
+odb::dbInst_destroy $tie
