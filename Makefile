@@ -95,7 +95,7 @@ CI_OUT = build/signoff
 .PHONY: ci-function ci-early
 
 ci-function:
-	$(SIGNOFF) signoff/nap_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/ci_function
+	$(SIGNOFF) signoff/nap_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ci_function
 
 ci-early: ci-nap_port synth-nap_top
 	$(SIGNOFF) signoff/nap_port.toml --early $(PORT_BUILD)/5_ci_place.odb -j 4 --out $(CI_OUT)/ci_early_nap_port

@@ -97,3 +97,14 @@ reason = "status and acknowledge, synchronised on the register clock"
 scheme = "qualified"
 from = ["u_regport.noc_rdata", "u_regport.noc_error"]
 reason = "result held while the acknowledge is high"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "nap_port_regs"
+text = ["default: ;"]
+reason = "only CTRL, ROUTE and CREDIT_CTRL are writable, and every other register write is refused before the update"
+
+[[coverage.exclude]]
+module = "nap_tbl_ctl"
+text = ["end else if (rgt_wait != 3'd7) begin"]
+reason = "register requests start only after the table clear, so a request that has waited 7 cycles is always taken in the next and the count never holds at 7"

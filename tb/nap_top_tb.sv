@@ -2154,6 +2154,18 @@ module nap_top_tb;
     drain("credit flood");
     check_all("credit flood");
 
+    // a credit flit right behind the tail of a packet dropped on VC 3 is
+    // decoded from the second ring position in the cycle the tail leaves
+    for (int n = 1; n <= 6; n++)
+      for (int p = 0; p < N4; p++) begin
+        inject_bad(p, 3, n, n % 2);
+        inject_credit(p, 1);
+        inject_open_credit(p, 3, 0, n);
+        inject_credit(p, 1);
+      end
+    drain("credits behind dropped packets");
+    check_all("credits behind dropped packets");
+
     held_packet_returns();
     drain("held packet returns");
     check_all("held packet returns");
@@ -2573,6 +2585,50 @@ module nap_top_tb;
     cfg_clk_run = 1;
   endtask
 
+  // A NoC reset taken in scan capture (scan_mode high, scan_en low) while the
+  // link inputs hold a header without valid. No flit may enter a ring, so
+  // every VC gives exactly its eight initial credits. Here the divided clocks
+  // run at the noc_clk rate, so the rings also see the first cycle after reset.
+  int scan_credits [4][4];
+  bit scan_credit_count;
+
+  always @(posedge noc_clk)
+    if (scan_credit_count)
+      for (int p = 0; p < N4; p++)
+        for (int v = 0; v < N4; v++)
+          if (rx_credit[p][v])
+            scan_credits[p][v]++;
+
+  task automatic scan_capture_reset();
+    judge = 0;
+    model_reset();
+    for (int p = 0; p < N4; p++) begin
+      nx_rx_vc[p] = 2'(p % 3);
+      nx_rx_tail[p] = 1'b1;
+      nx_rx_bytes[p] = 4'd15;
+      nx_rx_flit[p] = '0;
+      for (int v = 0; v < N4; v++)
+        scan_credits[p][v] = 0;
+    end
+    cfg_clk_run = 0;
+    @(posedge noc_clk);
+    #0.2;
+    scan_mode = 1;
+    scan_credit_count = 1;
+    noc_reset(4);
+    wait_cycles(800);
+    scan_credit_count = 0;
+    for (int p = 0; p < N4; p++)
+      for (int v = 0; v < N4; v++)
+        `CHECK(G_RESET, scan_credits[p][v] == 8,
+               ("link%0d gives %0d receive credits on VC %0d after a NoC reset in scan capture", p, scan_credits[p][v], v))
+    @(posedge noc_clk);
+    #0.2;
+    scan_mode = 0;
+    cfg_clk_run = 1;
+    wait_cycles(4);
+  endtask
+
   task automatic test_scan();
     power_on(0);
     all_to_all(4, 0);
@@ -2615,6 +2671,9 @@ module nap_top_tb;
     wait_generators();
     drain("after scan");
     check_all("after scan");
+    scan_capture_reset();
+    power_on(0);
+    check_noc_fresh("after a reset in scan capture");
   endtask
 
   // TEST: REGISTER MAP
@@ -2830,6 +2889,7 @@ module nap_top_tb;
     reg_req_cyc = 0;
     reg_ack_cyc = 0;
     cfg_edges = 0;
+    scan_credit_count = 0;
     ack_q = 0;
     req_q = 0;
     rdata_q = 0;
