@@ -125,4 +125,5 @@ synth: synth-nap_port synth-nap_top
 floorplan: floorplan-nap_port floorplan-nap_top
 place: place-nap_port place-nap_top
 -include flow/nap_port/backend.mk
+include flow/reset_sim.mk
 
