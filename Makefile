@@ -127,3 +127,25 @@ place: place-nap_port place-nap_top
 -include flow/nap_port/backend.mk
 include flow/reset_sim.mk
 
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each level in
+# turn, then the project's own checks. Each step runs even when one before it
+# failed, and the target fails if any did.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS = reset-sim scan-sim-nap_port scan-sim-nap_top check-targets-nap_port check-targets-nap_top flat-timing
+
+.PHONY: signoff signoff-nap_port signoff-nap_top
+
+signoff-nap_port: $(PORT_BUILD)/6_final.gds
+	$(SIGNOFF) signoff/nap_port.toml -j $(SIGNOFF_JOBS)
+
+signoff-nap_top: build/nap_top/6_final.gds
+	$(SIGNOFF) signoff/nap_top.toml -j $(SIGNOFF_JOBS)
+
+signoff:
+	status=0; \
+	for target in signoff-nap_port signoff-nap_top $(OWN_CHECKS); do \
+	  $(MAKE) $$target || { echo "$$target failed"; status=1; }; \
+	done; \
+	exit $$status

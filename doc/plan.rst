@@ -493,3 +493,63 @@ by the band, link pins on the north edge straight above their partition,
 and fabric pins on the south edge straight below it. M7 straps at 10.8 um
 cross the partitions' M6 pins, and the macros have M5 grids. Signals route
 on M2 to M7.
+
+Clock trees
+-----------
+
+Inside a partition the two divider gates and the three datapath gates are
+ICGx5 cells in a row beside the ``noc_clk`` pin, fixed there before the
+tree is built, so the noc_clk, clk_div2 and clk_div4 trees start from one
+point. The tree builder would delay the divider gates to the noc_clk
+registers, so its delay buffers ahead of them are removed and the gates hang
+on the pin net. Each clock's mean insertion is then brought to the latest of
+the three by BUFx12 delay cells at its root: on the pin net for noc_clk,
+behind the divider gate for a divided clock. The tree uses BUFx12 cells with
+the clock wire estimate of M5.
+
+The top builds an H trunk of BUFx24 cells from its ``noc_clk`` pin down to
+the middle of the partition row, out to the middle of each pair of
+partitions and to the two clock pins of the pair, so every partition sees
+the same cells and wire lengths. The top divider's gates sit at the centre
+of the band under the pin. The top's own noc_clk and clk_div2 trees are
+delayed at their roots until their registers' mean insertion equals the
+trunk's arrival at the partition pins plus the routed partition's mean
+noc_clk insertion, which the partition's final stage writes. Each register
+file clock pin gets a leaf buffer of its own, driven from the level above
+the nearest clk_div2 leaf, since as a macro sink the tree builder would
+clock it well ahead of its flops.
+
+Scan chains
+-----------
+
+Every flop is a scan flop (SDFH, whose only output is QN, so each stage
+inverts the shifted data). The chains are stitched after placement by
+location. The flops of a level are sorted by x and cut into stripes of
+equal count, one chain each, and the chains take the scan ports in the
+order of their pins. Within its stripe a chain takes one root clock branch
+after another (the tree below one root gate or the clock pin), walking the
+stripe north and south in turn, with a DLLx1 lockup latch on the launching
+branch's clock at each change of branch. No chain starts or ends on a
+synchroniser's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - scan ports
+     - flops a chain
+     - lockup latches
+   * - ``nap_port``
+     - 16
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, south edge
+     - 1,015 or 1,016
+     - 58
+   * - ``nap_top``
+     - 8
+     - ``scan_in[71:64]``, ``scan_out[71:64]``, west edge
+     - 290 or 291
+     - 6
+
+Top ports ``scan_in[16p+k]`` and ``scan_out[16p+k]`` reach chain k of
+partition p through port buffers only.

@@ -42,11 +42,11 @@ if {$step eq "hold"} {
 
 # GLOBAL ROUTE
 # Pin access is left to the detailed router, since it took over seven
-# minutes here. M2 carries the pin access and M3 the short jogs, so both keep more room
-# than the upper layers.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$top_layer 0.25
+# minutes here. M2 carries the pin access and M3 the short jogs, so both keep
+# more room than the upper layers. Each level gives its own adjustments.
+foreach {layers adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 utl::teeStringBegin
 global_route -congestion_iterations 50 \
   -congestion_report_file $build/grt.congestion.rpt

@@ -8,7 +8,8 @@ grt-nap_port: $(PORT_BUILD)/7_grt.odb
 
 port_corners = ASAP7_FAST_LIBS="$(ASAP7_FAST_LIBS)"
 port_stage = STAGE_BUILD=$(PORT_BUILD) STAGE_SDC=$(PORT_SDC) STAGE_SLOW_LIBS="$(ASAP7_SLOW_LIBS)" \
-  STAGE_FAST_LIBS="$(ASAP7_FAST_LIBS)" STAGE_CLOCKS="noc_clk clk_div2 clk_div4" TOP_LAYER=M6
+  STAGE_FAST_LIBS="$(ASAP7_FAST_LIBS)" STAGE_CLOCKS="noc_clk clk_div2 clk_div4" TOP_LAYER=M6 \
+  GRT_ADJUSTMENTS="M2 0.5 M3 0.35 M4-M6 0.25"
 
 $(PORT_BUILD)/5_1_stitch.odb: $(PORT_BUILD)/5_place.odb flow/nap_port/stitch.tcl flow/scan_stitch.tcl $(PORT_STAGE_TCL)
 	$(call port_openroad,flow/nap_port/stitch.tcl,stitch)

@@ -89,8 +89,10 @@ foreach name {u_clkdiv.u_gate_div2.u_icg u_clkdiv.u_gate_div4.u_icg} {
 estimate_parasitics -placement
 
 # CLOCK TREES OF THE TOP
+# No non-default rule on the clock nets: with the double spacing the global
+# router kept dropping the rule net by net and restarting its iterations.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
 
 # DIVIDER ON THE PIN NET
 # The tree builder takes the divider gates for sinks of noc_clk and delays

@@ -103,11 +103,15 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/picture.tcl $(TOP_F
 
 # CLOCK TREES, ROUTING AND GDS
 # The trees are balanced to the routed partition's mean noc_clk insertion.
+# The band's horizontal tracks are the scarce ones: with the partition's
+# adjustments of 0.25 above M3 the first global route overflowed by 8,460 in
+# the middle of the band, with 0.1 by 333.
 TOP_FAST_ENV = TOP_LIBS="$(ASAP7_FAST_LIBS) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/nap_port_fast.lib"
 top_stage = STAGE_BUILD=$(TOP_BUILD) STAGE_SDC=sdc/nap_top.func.sdc \
   STAGE_SLOW_LIBS="$(ASAP7_SLOW_LIBS) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/nap_port_slow.lib" \
   STAGE_FAST_LIBS="$(ASAP7_FAST_LIBS) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/nap_port_fast.lib" \
   STAGE_CLOCKS="noc_clk clk_div2 cfg_clk" TOP_LAYER=M7 ASAP7_DIR=$(ASAP7_DIR) \
+  GRT_ADJUSTMENTS="M2 0.4 M3 0.3 M4-M7 0.1" \
   ASAP7_DONT_USE="$(ASAP7_DONT_USE)" NUM_CORES=$(NUM_CORES)
 port_latency = $$(awk '$$1 == "noc_clk" { print $$7 }' $(NAP_PORT_FINAL).latency)
 
