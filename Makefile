@@ -126,6 +126,7 @@ floorplan: floorplan-nap_port floorplan-nap_top
 place: place-nap_port place-nap_top
 -include flow/nap_port/backend.mk
 include flow/reset_sim.mk
+include flow/targets_check.mk
 
 
 # SIGN-OFF

@@ -47,10 +47,8 @@ if {$step eq "hold"} {
 foreach {layers adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-utl::teeStringBegin
 global_route -congestion_iterations 50 \
   -congestion_report_file $build/grt.congestion.rpt
-set route_log [utl::teeStringEnd]
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTES
@@ -75,18 +73,6 @@ write_db $::env(STAGE_OUT)
 # REPORTS
 set report_file $build/7_grt.rpt
 set report [open $report_file w]
-set usage 0
-foreach line [split $route_log \n] {
-  if {[string match "*Layer*Resource*Demand*" $line]} {
-    set usage 1
-  }
-  if {$usage} {
-    puts $report $line
-  }
-  if {$usage && [string match "Total*" [string trim $line]]} {
-    set usage 0
-  }
-}
 set latencies [::clock_arrival::latencies]
 set every {}
 foreach clock $::env(STAGE_CLOCKS) {
