@@ -3,7 +3,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 
 # FINAL VIEWS
 # ASAP7 has one RC set, so one extracted SPEF a level serves every corner.
-PORT_FINAL = build/nap_port/6_final
+PORT_FINAL = $(PORT_BUILD)/6_final
 TOP_FINAL = build/nap_top/6_final
 TARGETS_BUILD = build/targets
 TARGETS_THREADS ?= $(NUM_CORES)

@@ -42,7 +42,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) sdc/nap_top.func.sdc $(TOP_FLOW)/config.mk $(
 # Written from the routed partition and its extracted parasitics, one corner a
 # session: with several corners loaded the fast view takes the slow
 # clock-to-output and hides hold misses at the top.
-NAP_PORT_FINAL = build/nap_port/6_final
+NAP_PORT_FINAL = $(PORT_BUILD)/6_final
 
 .PHONY: abstract-nap_port
 abstract-nap_port: $(TOP_VIEWS)/nap_port.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/nap_port_$(corner).lib)
