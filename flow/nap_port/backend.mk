@@ -28,8 +28,11 @@ $(PORT_BUILD)/7_grt.odb: $(PORT_BUILD)/6_cts.odb flow/grt.tcl $(PORT_SDC) $(PORT
 route-nap_port: $(PORT_BUILD)/6_final.odb
 gds-nap_port: $(PORT_BUILD)/6_final.gds
 
-$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/7_grt.odb flow/route.tcl $(PORT_SDC) $(PORT_STAGE_TCL)
+$(PORT_BUILD)/8_route.odb: $(PORT_BUILD)/7_grt.odb flow/route.tcl $(PORT_SDC) $(PORT_STAGE_TCL)
 	$(call port_openroad,flow/route.tcl,route,$(port_stage) STAGE_IN=$<)
+
+$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/8_route.odb flow/final.tcl $(PORT_SDC) $(PORT_STAGE_TCL)
+	$(call port_openroad,flow/final.tcl,final,$(port_stage))
 
 $(PORT_BUILD)/6_final.spef $(PORT_BUILD)/6_final.v: $(PORT_BUILD)/6_final.odb
 

@@ -133,8 +133,11 @@ $(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/5_cts.odb flow/grt.tcl sdc/nap_top.func.sdc
 	$(top_stage) GRT_STEP=hold STAGE_IN=$(TOP_BUILD)/7_1_grt.odb STAGE_OUT=$@ \
 	  $(TOP_TIMED) $(TOP_BUILD)/grt_hold.time $(TOP_OPENROAD) -log $(TOP_BUILD)/7_grt.hold.log flow/grt.tcl
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/7_grt.odb flow/route.tcl sdc/nap_top.func.sdc
+$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb flow/route.tcl sdc/nap_top.func.sdc
 	$(top_stage) STAGE_IN=$< $(TOP_TIMED) $(TOP_BUILD)/route.time $(TOP_OPENROAD) -log $(TOP_BUILD)/route.log flow/route.tcl
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/8_route.odb flow/final.tcl sdc/nap_top.func.sdc
+	$(top_stage) $(TOP_TIMED) $(TOP_BUILD)/final.time $(TOP_OPENROAD) -log $(TOP_BUILD)/final.log flow/final.tcl
 
 $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
 
