@@ -13,8 +13,12 @@ foreach lib [expr {$step eq "hold" ? $::env(STAGE_FAST_LIBS) : $::env(STAGE_SLOW
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
+# The test controls that the level leaves free for repair (at the top the
+# register clock mux keeps scan_mode, or cfg_clk and noc_clk would both reach
+# the register side).
+foreach port $::env(STAGE_FREE_PORTS) {
+  unset_case_analysis [get_ports $port]
+}
 source $::env(ASAP7_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(ASAP7_DONT_USE)

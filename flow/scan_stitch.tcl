@@ -39,14 +39,18 @@ set total [llength $flops]
 puts "stitching $total flops into $chain_count chains"
 
 # STRIPES
-# Flops are cut into vertical stripes of equal count, one chain each, and the
-# chains take the scan ports in the order of their pins from west to east.
-set flops [lsort -integer -index 2 $flops]
+# Flops are cut into stripes of equal count across the edge that holds the
+# scan ports, one chain each, and the chains take the ports in the order of
+# their pins along that edge. A chain walks its stripe along the other axis.
+set axis $::env(SCAN_AXIS)
+set across [expr {$axis eq "y" ? 2 : 3}]
+set along [expr {$axis eq "y" ? 3 : 2}]
+set flops [lsort -integer -index $across $flops]
 set ports {}
 for {set k 0} {$k < $chain_count} {incr k} {
   set index [expr {$port_offset + $k}]
-  set pin [$block findBTerm "scan_in\[$index\]"]
-  lappend ports [list $index [[$pin getBBox] xMin]]
+  set box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+  lappend ports [list $index [expr {$axis eq "y" ? [$box xMin] : [$box yMin]}]]
 }
 set ports [lsort -integer -index 1 $ports]
 
@@ -63,16 +67,35 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set last [expr {($k + 1) * $total / $chain_count - 1}]
   set stripe [lrange $flops $first $last]
 
-  # Each branch in turn, up and down the stripe
-  set order {}
-  set upward 1
+  # Each branch in turn, away from the port edge and back. Where a chain
+  # must end by its port, a last pass that would end at the far side goes
+  # out on every other flop and comes back on the rest.
+  set passes {}
   foreach branch $root_nets {
     set members [lsearch -all -inline -index 1 -exact $stripe $branch]
-    if {![llength $members]} {
-      continue
+    if {[llength $members]} {
+      lappend passes [lsort -integer -index $along $members]
     }
-    lappend order {*}[lsort -integer [expr {$upward ? "-increasing" : "-decreasing"}] -index 3 $members]
-    set upward [expr {!$upward}]
+  }
+  set order {}
+  set outward 1
+  foreach pass $passes {
+    if {$::env(SCAN_RETURN) && $outward && $pass eq [lindex $passes end]} {
+      set out {}
+      set back {}
+      foreach member $pass {
+        if {[llength $out] == [llength $back]} {
+          lappend out $member
+        } else {
+          lappend back $member
+        }
+      }
+      set pass [concat $out [lreverse $back]]
+    } elseif {!$outward} {
+      set pass [lreverse $pass]
+    }
+    lappend order {*}$pass
+    set outward [expr {!$outward}]
   }
   foreach end {0 end} step {1 -1} {
     set index [expr {$end eq "end" ? [llength $order] - 1 : 0}]

@@ -136,3 +136,17 @@ reason = "scan flops and chains are added by the layout flow; the RTL drives sca
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another"
+
+# DESIGN FACTS
+[[allow]]
+what = "constant_output"
+names = ["tbl_wr_data[45]", "tbl_wr_data[46]", "tbl_wr_data[47]", "tbl_wr_data[48]", "tbl_wr_data[49]",
+  "tbl_wr_data[50]", "tbl_wr_data[51]", "tbl_wr_data[52]", "tbl_wr_data[53]", "tbl_wr_data[54]",
+  "tbl_wr_data[55]", "tbl_wr_data[56]", "tbl_wr_data[57]", "tbl_wr_data[58]", "tbl_wr_data[59]",
+  "tbl_wr_data[60]", "tbl_wr_data[61]", "tbl_wr_data[62]", "tbl_wr_data[63]"]
+reason = "table entry bits 63 to 45 are reserved and always written as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["link_rx_bytes"]
+reason = "the header carries the last beat's TKEEP, so the receive side needs no byte count from the link"

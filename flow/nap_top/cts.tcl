@@ -13,8 +13,10 @@ if {$step eq "hold"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(TOP_FUNC_SDC)
+# The scan enable is left free so that shift paths get hold repair. scan_mode
+# stays held: free, it would let both cfg_clk and noc_clk through the
+# register clock mux.
 unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(TOP_DONT_USE)
@@ -297,7 +299,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design

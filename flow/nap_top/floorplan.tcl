@@ -131,8 +131,17 @@ proc free_track {edge x} {
 
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {![regexp {^(link|fab)(\d)_(.*)$} $name -> kind p rest]} continue
-  set x [free_track $kind [port_pin_x $p ${kind}_$rest]]
+  if {[regexp {^(link|fab)(\d)_(.*)$} $name -> kind p rest]} {
+    set term ${kind}_$rest
+  } elseif {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction bit] && $bit < 64} {
+    # A partition's scan chains keep their ports under it, beside its own.
+    set kind fab
+    set p [expr {$bit / 16}]
+    set term "scan_$direction\[[expr {$bit % 16}]\]"
+  } else {
+    continue
+  }
+  set x [free_track $kind [port_pin_x $p $term]]
   if {$kind eq "link"} {
     place_pin -pin_name $name -layer M5 -location "$x $die_y1" -pin_size {0.024 0.192} \
       -force_to_die_boundary
@@ -150,13 +159,14 @@ place_pin -pin_name noc_clk -layer M5 -location "[free_track link $middle] $die_
 place_pin -pin_name div4_sync -layer M5 -location "[free_track link [expr {$middle + 1.0}]] $die_y1" \
   -pin_size {0.024 0.192} -force_to_die_boundary
 
-# Register port, clocks, resets and scan on the west edge: the register port
-# beside the band, the rest below it.
+# Register port, clocks, resets, test controls and the top's own scan chains
+# on the west edge: the register port beside the band, the rest below it.
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[regexp {^(reg_|cfg_)} $name]} {
     lappend west_pins(band) $name
-  } elseif {[regexp {^(noc_rst_n|scan_)} $name]} {
+  } elseif {[regexp {^(noc_rst_n|scan_mode|scan_en)$} $name] ||
+            ([regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction bit] && $bit >= 64)} {
     lappend west_pins(low) $name
   }
 }

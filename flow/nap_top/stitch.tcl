@@ -5,12 +5,16 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(TOP_DONT_USE)
 
 # SCAN CHAINS
-# The top's own flops in eight chains on scan ports 64 to 71. The register
-# clock is its own branch, so its flops get lockups like any other.
+# The top's own flops in eight chains on scan ports 64 to 71, on the west
+# edge: each chain takes a horizontal stripe of the band and comes back to
+# its port. The register clock is its own branch, so its flops get lockups
+# like any other.
 set ::env(SCAN_CHAINS) 8
 set ::env(SCAN_PORT_OFFSET) 64
 set ::env(SCAN_ROOT_NETS) {noc_clk clk_div2 reg_clk}
 set ::env(SCAN_SYNC_PATTERN) "*.meta*"
+set ::env(SCAN_AXIS) x
+set ::env(SCAN_RETURN) 1
 set ::env(SCAN_REPORT) $::env(TOP_BUILD)/scan_chains.txt
 source flow/scan_stitch.tcl
 puts [exec cat $::env(SCAN_REPORT)]

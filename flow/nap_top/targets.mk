@@ -111,7 +111,7 @@ top_stage = STAGE_BUILD=$(TOP_BUILD) STAGE_SDC=sdc/nap_top.func.sdc \
   STAGE_SLOW_LIBS="$(ASAP7_SLOW_LIBS) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/nap_port_slow.lib" \
   STAGE_FAST_LIBS="$(ASAP7_FAST_LIBS) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/nap_port_fast.lib" \
   STAGE_CLOCKS="noc_clk clk_div2 cfg_clk" TOP_LAYER=M7 ASAP7_DIR=$(ASAP7_DIR) \
-  GRT_ADJUSTMENTS="M2 0.4 M3 0.3 M4-M7 0.1" \
+  GRT_ADJUSTMENTS="M2 0.4 M3 0.3 M4-M7 0.1" STAGE_FREE_PORTS=scan_en \
   ASAP7_DONT_USE="$(ASAP7_DONT_USE)" NUM_CORES=$(NUM_CORES)
 port_latency = $$(awk '$$1 == "noc_clk" { print $$7 }' $(NAP_PORT_FINAL).latency)
 
@@ -136,7 +136,15 @@ $(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/5_cts.odb flow/grt.tcl sdc/nap_top.func.sdc
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb flow/route.tcl sdc/nap_top.func.sdc
 	$(top_stage) STAGE_IN=$< $(TOP_TIMED) $(TOP_BUILD)/route.time $(TOP_OPENROAD) -log $(TOP_BUILD)/route.log flow/route.tcl
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/8_route.odb flow/final.tcl sdc/nap_top.func.sdc
+$(TOP_BUILD)/8_3_eco_route.odb: $(TOP_BUILD)/8_route.odb flow/eco.tcl sdc/nap_top.func.sdc
+	$(top_stage) ECO_STEP=slew STAGE_IN=$< STAGE_OUT=$(TOP_BUILD)/8_1_eco_slew.odb \
+	  $(TOP_TIMED) $(TOP_BUILD)/eco_slew.time $(TOP_OPENROAD) -log $(TOP_BUILD)/eco_slew.log flow/eco.tcl
+	$(top_stage) ECO_STEP=hold ECO_HOLD_MARGIN=15 STAGE_IN=$(TOP_BUILD)/8_1_eco_slew.odb STAGE_OUT=$(TOP_BUILD)/8_2_eco_hold.odb \
+	  $(TOP_TIMED) $(TOP_BUILD)/eco_hold.time $(TOP_OPENROAD) -log $(TOP_BUILD)/eco_hold.log flow/eco.tcl
+	$(top_stage) ECO_STEP=route STAGE_IN=$(TOP_BUILD)/8_2_eco_hold.odb STAGE_OUT=$@ \
+	  $(TOP_TIMED) $(TOP_BUILD)/eco_route.time $(TOP_OPENROAD) -log $(TOP_BUILD)/eco_route.log flow/eco.tcl
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/8_3_eco_route.odb flow/final.tcl sdc/nap_top.func.sdc
 	$(top_stage) $(TOP_TIMED) $(TOP_BUILD)/final.time $(TOP_OPENROAD) -log $(TOP_BUILD)/final.log flow/final.tcl
 
 $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb

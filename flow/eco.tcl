@@ -1,0 +1,81 @@
+set_thread_count $::env(NUM_CORES)
+source $::env(ASAP7_DIR)/liberty_suppressions.tcl
+set build $::env(STAGE_BUILD)
+
+# ECO ON THE ROUTED DATABASE
+# The last misses are mended on the routed database in sessions of one
+# corner each: slew at the slow corner, then hold at the fast one with a
+# wider margin than the tree's, since the extracted layout read up to 8 ps
+# worse than the global-route estimate. Each session routes its changes
+# globally, and the route session routes them in detail.
+set step $::env(ECO_STEP)
+set corner [expr {$step eq "hold" ? "fast" : "slow"}]
+define_corners $corner
+foreach lib [expr {$step eq "hold" ? $::env(STAGE_FAST_LIBS) : $::env(STAGE_SLOW_LIBS)}] {
+  read_liberty -corner $corner $lib
+}
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_sdc $::env(STAGE_SDC)
+foreach port $::env(STAGE_FREE_PORTS) {
+  unset_case_analysis [get_ports $port]
+}
+source $::env(ASAP7_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(ASAP7_DONT_USE)
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+
+if {$step eq "route"} {
+  detailed_route -output_drc $build/9_eco.drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $build/9_eco.antenna.rpt
+  write_db $::env(STAGE_OUT)
+  exit
+}
+
+# Timing reads the extracted wires. Nets that the edits touch lose their
+# wires, so the detailed router routes them again from the new guides.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ASAP7_DIR)/rcx_patterns.rules
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+if {$step eq "slew"} {
+  repair_design
+} else {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+detailed_placement
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO $step: [dict size $touched] nets touched"
+global_route -end_incremental
+global_connect
+check_placement -verbose
+write_db $::env(STAGE_OUT)
+sta::redirect_file_begin $build/9_eco_$step.rpt
+report_worst_slack -min
+report_worst_slack -max
+report_check_types -max_slew -max_capacitance
+sta::redirect_file_end
+puts [exec cat $build/9_eco_$step.rpt]
