@@ -127,6 +127,7 @@ place: place-nap_port place-nap_top
 -include flow/nap_port/backend.mk
 include flow/reset_sim.mk
 include flow/targets_check.mk
+include flow/scan_sim.mk
 
 
 # SIGN-OFF

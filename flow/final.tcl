@@ -3,7 +3,7 @@ source $::env(ASAP7_DIR)/liberty_suppressions.tcl
 foreach lib $::env(STAGE_SLOW_LIBS) {
   read_liberty $lib
 }
-read_db $::env(STAGE_BUILD)/8_3_eco_route.odb
+read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 source $::env(ASAP7_DIR)/setRC.tcl

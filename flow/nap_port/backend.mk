@@ -31,15 +31,19 @@ gds-nap_port: $(PORT_BUILD)/6_final.gds
 $(PORT_BUILD)/8_route.odb: $(PORT_BUILD)/7_grt.odb flow/route.tcl $(PORT_SDC) $(PORT_STAGE_TCL)
 	$(call port_openroad,flow/route.tcl,route,$(port_stage) STAGE_IN=$<)
 
-# ECO: slew, hold with a 15 ps margin, then detailed route of the changes
+# ECO: slew, hold with a 15 ps margin, then detailed route of the changes.
+# Not yet part of the chain to 6_final (see the README).
+.PHONY: eco-nap_port
+eco-nap_port: $(PORT_BUILD)/8_3_eco_route.odb
+
 $(PORT_BUILD)/8_3_eco_route.odb: $(PORT_BUILD)/8_route.odb flow/eco.tcl $(PORT_SDC) $(PORT_STAGE_TCL)
 	$(call port_openroad,flow/eco.tcl,eco_slew,$(port_stage) ECO_STEP=slew STAGE_IN=$< STAGE_OUT=$(PORT_BUILD)/8_1_eco_slew.odb)
 	$(call port_openroad,flow/eco.tcl,eco_hold,$(port_stage) ECO_STEP=hold ECO_HOLD_MARGIN=15 \
 	  STAGE_IN=$(PORT_BUILD)/8_1_eco_slew.odb STAGE_OUT=$(PORT_BUILD)/8_2_eco_hold.odb)
 	$(call port_openroad,flow/eco.tcl,eco_route,$(port_stage) ECO_STEP=route STAGE_IN=$(PORT_BUILD)/8_2_eco_hold.odb STAGE_OUT=$@)
 
-$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/8_3_eco_route.odb flow/final.tcl $(PORT_SDC) $(PORT_STAGE_TCL)
-	$(call port_openroad,flow/final.tcl,final,$(port_stage))
+$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/8_route.odb flow/final.tcl $(PORT_SDC) $(PORT_STAGE_TCL)
+	$(call port_openroad,flow/final.tcl,final,$(port_stage) STAGE_IN=$<)
 
 $(PORT_BUILD)/6_final.spef $(PORT_BUILD)/6_final.v: $(PORT_BUILD)/6_final.odb
 

@@ -233,7 +233,9 @@ set_propagated_clock [all_clocks]
 # BALANCE
 # Registers of a partition are clocked the partition's own mean insertion
 # after its pin (PORT_LATENCY_PS, from the partition's final report). The
-# top's noc_clk and clk_div2 trees are delayed at their roots to meet them.
+# top's trees are delayed at their roots to meet them: noc_clk on the pin net
+# with the divider gates among its loads, so the gates stay level with the
+# phase counter that enables them, and clk_div2 behind its gate.
 proc mean_latency {clock} {
   set sum 0.0
   set count 0
@@ -268,7 +270,7 @@ for {set round 0} {$round < 6} {incr round} {
     for {set i 0} {$i < $add} {incr i} {
       if {$clock eq "noc_clk"} {
         set net $port_net
-        set skip [concat trunk_head $divider_gates]
+        set skip trunk_head
       } else {
         set net [[[$block findInst u_clkdiv.u_gate_div2.u_icg] findITerm GCLK] getNet]
         set skip {}
@@ -281,7 +283,7 @@ for {set round 0} {$round < 6} {incr round} {
         lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       }
       insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $clock_buffer \
-        -buffer_name ${clock}_delay_$delay_count -net_name ${clock}_delay_$delay_count \
+        -buffer_name ${clock}_delay_$delay_count -net_name ${clock}_delay_${delay_count}_net \
         -location [list [expr {$pin_x / 1000.0}] [expr {$band_y / 1000.0 + 2.0}]]
       incr delay_count
       incr added

@@ -136,6 +136,9 @@ $(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/5_cts.odb flow/grt.tcl sdc/nap_top.func.sdc
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb flow/route.tcl sdc/nap_top.func.sdc
 	$(top_stage) STAGE_IN=$< $(TOP_TIMED) $(TOP_BUILD)/route.time $(TOP_OPENROAD) -log $(TOP_BUILD)/route.log flow/route.tcl
 
+.PHONY: eco-nap_top
+eco-nap_top: $(TOP_BUILD)/8_3_eco_route.odb
+
 $(TOP_BUILD)/8_3_eco_route.odb: $(TOP_BUILD)/8_route.odb flow/eco.tcl sdc/nap_top.func.sdc
 	$(top_stage) ECO_STEP=slew STAGE_IN=$< STAGE_OUT=$(TOP_BUILD)/8_1_eco_slew.odb \
 	  $(TOP_TIMED) $(TOP_BUILD)/eco_slew.time $(TOP_OPENROAD) -log $(TOP_BUILD)/eco_slew.log flow/eco.tcl
@@ -144,8 +147,8 @@ $(TOP_BUILD)/8_3_eco_route.odb: $(TOP_BUILD)/8_route.odb flow/eco.tcl sdc/nap_to
 	$(top_stage) ECO_STEP=route STAGE_IN=$(TOP_BUILD)/8_2_eco_hold.odb STAGE_OUT=$@ \
 	  $(TOP_TIMED) $(TOP_BUILD)/eco_route.time $(TOP_OPENROAD) -log $(TOP_BUILD)/eco_route.log flow/eco.tcl
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/8_3_eco_route.odb flow/final.tcl sdc/nap_top.func.sdc
-	$(top_stage) $(TOP_TIMED) $(TOP_BUILD)/final.time $(TOP_OPENROAD) -log $(TOP_BUILD)/final.log flow/final.tcl
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/8_route.odb flow/final.tcl sdc/nap_top.func.sdc
+	$(top_stage) STAGE_IN=$< $(TOP_TIMED) $(TOP_BUILD)/final.time $(TOP_OPENROAD) -log $(TOP_BUILD)/final.log flow/final.tcl
 
 $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
 
