@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began,
 each fault with a case worked through it. A second review of the plan
 followed (rows N1 to N5). The table keeps each failing case, its severity,
 the fix and the test or run that covers it. Bench runs are named by their
-plusargs (``test=...``), and their state is in ``tb/pending`` and the README.
+plusargs (``test=...``), and open items are in ``signoff/pending`` and the README.
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +62,10 @@ plusargs (``test=...``), and their state is in ``tb/pending`` and the README.
      - high
      - Divider counters leave reset first. Logic resets follow two clk_div4
        periods later, at a clk_div4 boundary.
-     - four-state reset simulation in Icarus (not written yet); the bench
-       resets at minimum length from random starts (``test=reset_*``)
+     - ``make reset-sim`` (four-state Icarus run of both synthesized
+       netlists: control outputs known from cycle 22, five dividers in
+       phase); the bench resets at minimum length from random starts
+       (``test=reset_*``)
    * - R7
      - ``noc_rst_n`` alone in mid-traffic leaves the router's credit counters
        stale and the tables' sequence numbers old.
@@ -83,21 +85,25 @@ plusargs (``test=...``), and their state is in ``tb/pending`` and the README.
      - none
      - Port budgets count from the mean clock arrival at the port
        registers (``at_mean_arrival``).
-     - sign-off timing, insertion-delay script (not run yet)
+     - sign-off timing of the routed partition (setup met, +35.8 ps) and
+       ``make check-targets-nap_top`` for insertion (``runs/port_route_1``,
+       ``runs/top_route_1``)
    * - R10
      - A 50 um band leaves too few horizontal tracks beside a slice's
        macros for the crossbar and register bus.
      - medium
      - The band is sized from the full wire count at 80% of the derated
        tracks (``plan.rst``).
-     - top global route (not run yet)
+     - top global route (``runs/top_grt_1``): 8,460 overflow at the stock
+       adjustments, none with lower adjustments and a tie cell per pin; the
+       band has no margin left
    * - R11
      - A divider bypass multiplexer in ``scan_mode`` skips the divider flop,
        so divided flops lead noc_clk flops by about 100 ps in ``shift``.
      - medium
      - Dividers are clock gates on noc_clk with enables held on in
        ``scan_mode``, so both modes see the same cells.
-     - skew script in both modes (not run yet)
+     - ``make check-targets-nap_port`` in both modes (``runs/port_route_1``)
    * - N1
      - The fabric ports run on clk_div4, whose phase depends on when
        ``noc_rst_n`` was released, and no port gave that phase, so fabric

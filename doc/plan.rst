@@ -414,7 +414,11 @@ allow 80% of the rest:
 
 0.75 x 0.8 x ((H - 35.6) x 53 + 35.6 x 13) >= 1,100, so H >= 61 um.
 
-The band is 62 um high.
+The band is 60 um high. The first global route of the top
+(``runs/top_grt_1``) confirmed that the horizontal tracks in the middle of
+the band are the scarce resource: with the router's stock derating above M3
+it overflowed there, and it routes with the derating lowered to 0.1 above
+M3, so the band has no margin left.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -551,5 +555,7 @@ synchroniser's first stage.
      - 290 or 291
      - 6
 
-Top ports ``scan_in[16p+k]`` and ``scan_out[16p+k]`` reach chain k of
-partition p through port buffers only.
+Top ports ``scan_in[16p+k]`` and ``scan_out[16p+k]`` sit on the south edge
+under partition p, beside its own scan pins, and reach its chain k through
+port buffers only. The top's own chains walk horizontal stripes of the band
+and come back to their ports on the west edge.

@@ -160,11 +160,12 @@ if {$cells} {
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TARGET_SDC)
-# OpenSTA passes no rising edge through a clock gate whose SE pin is held at
-# 1, so in shift the registers behind a gate would go untimed. The scan
-# enable is left free instead: the clock then takes the same cells.
+# OpenSTA passes no rising edge through a clock gate whose ENA or SE pin is
+# held at 1, so in shift the registers behind a gate would go untimed. The
+# test controls are left free instead: the clock then takes the same cells.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports scan_mode]
 }
 set_propagated_clock [all_clocks]
 source $::env(ASAP7_DIR)/setRC.tcl
@@ -328,7 +329,7 @@ foreach pin [get_pins *] {
   set cell [expr {[$pin is_top_level_port] ? "" : [get_property [$pin instance] ref_name]}]
   if {[dict exists $register_pins $name]} {
     set kind register
-  } elseif {[string match ICG* $cell]} {
+  } elseif {[string match ICG* $cell] && [string match */CLK $name]} {
     set kind gate
   } elseif {[regexp {^(BUF|INV|HB|CKINV)} $cell]} {
     set kind buffer

@@ -126,11 +126,12 @@ foreach copy $partitions {
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
-# OpenSTA passes no rising edge through a clock gate whose SE pin is held at
-# 1, so in shift the scan enable is left free and the clock takes the same
-# cells as with the gate open.
+# OpenSTA passes no rising edge through a clock gate whose ENA or SE pin is
+# held at 1, so in shift the registers behind a gate would go untimed. The
+# test controls are left free instead: the clock then takes the same cells.
 if {$::env(FLAT_MODE) eq "shift"} {
   unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports scan_mode]
 }
 set_propagated_clock [all_clocks]
 read_spef $::env(FLAT_TOP_SPEF)

@@ -58,3 +58,7 @@ $(PORT_BUILD)/6_final.gds: $(PORT_BUILD)/6_final.odb
 	  -rd in_files="$(ASAP7_CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(PORT_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PORT_BUILD)/gds.log
+
+# LAYOUT PICTURE
+$(PORT_BUILD)/route.png: $(PORT_BUILD)/6_final.odb flow/nap_port/picture.py
+	$(port_env) klayout -zz -rd def_file=$(PORT_BUILD)/6_final.def -rd png_file=$@ -r flow/nap_port/picture.py

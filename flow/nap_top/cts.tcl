@@ -233,9 +233,11 @@ set_propagated_clock [all_clocks]
 # BALANCE
 # Registers of a partition are clocked the partition's own mean insertion
 # after its pin (PORT_LATENCY_PS, from the partition's final report). The
-# top's trees are delayed at their roots to meet them: noc_clk on the pin net
-# with the divider gates among its loads, so the gates stay level with the
-# phase counter that enables them, and clk_div2 behind its gate.
+# top's trees are delayed to meet them in two steps. Buffers on the pin net
+# ahead of the divider gates and the noc_clk tree delay both until the
+# clk_div2 registers meet the partitions; buffers behind the tap of the
+# divider gates then delay the noc_clk tree alone. The gates so stay close in
+# time to the phase counter that enables them.
 proc mean_latency {clock} {
   set sum 0.0
   set count 0
@@ -255,44 +257,44 @@ proc pin_arrival {} {
   }
   return $worst
 }
+proc delay_loads {net skip} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $skip} {
+      continue
+    }
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return $loads
+}
 set port_latency $::env(PORT_LATENCY_PS)
 set delay_step 23.5
 set delay_count 0
-for {set round 0} {$round < 6} {incr round} {
-  set target [expr {[pin_arrival] + $port_latency}]
-  set noc_mean [mean_latency noc_clk]
-  set div2_mean [mean_latency clk_div2]
-  puts [format "balance round %d: partition registers %.1f, top noc_clk %.1f, top clk_div2 %.1f ps" \
-    $round $target $noc_mean $div2_mean]
-  set added 0
-  foreach clock {noc_clk clk_div2} mean [list $noc_mean $div2_mean] {
+foreach clock {clk_div2 noc_clk} {
+  for {set round 0} {$round < 4} {incr round} {
+    set target [expr {[pin_arrival] + $port_latency}]
+    set mean [mean_latency $clock]
+    puts [format "balance %s round %d: partition registers %.1f, top registers %.1f ps" \
+      $clock $round $target $mean]
     set add [expr {int(floor(($target - $mean) / $delay_step + 0.3))}]
+    if {$add <= 0} {
+      break
+    }
+    if {$clock eq "clk_div2"} {
+      set net $port_net
+      set skip trunk_head
+    } else {
+      set net [[[$block findInst u_clkdiv.u_gate_div2.u_icg] findITerm CLK] getNet]
+      set skip $divider_gates
+    }
     for {set i 0} {$i < $add} {incr i} {
-      if {$clock eq "noc_clk"} {
-        set net $port_net
-        set skip trunk_head
-      } else {
-        set net [[[$block findInst u_clkdiv.u_gate_div2.u_icg] findITerm GCLK] getNet]
-        set skip {}
-      }
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $skip} {
-          continue
-        }
-        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-      insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $clock_buffer \
+      insert_buffer -net [$net getName] -load_pins [delay_loads $net $skip] -buffer_cell $clock_buffer \
         -buffer_name ${clock}_delay_$delay_count -net_name ${clock}_delay_${delay_count}_net \
         -location [list [expr {$pin_x / 1000.0}] [expr {$band_y / 1000.0 + 2.0}]]
       incr delay_count
-      incr added
     }
+    estimate_parasitics -placement
   }
-  if {!$added} {
-    break
-  }
-  estimate_parasitics -placement
 }
 detailed_placement
 estimate_parasitics -placement
