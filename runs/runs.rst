@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row per run that decided something. WNS and TNS are at the SS corner
+One row per run that decided something. The RTL was frozen at 17c8dac
+(see the README). WNS and TNS are at the SS corner
 with 5% derates and the setup uncertainty of the specification, with ideal
 clocks before the clock tree. Hold, overflow and DRC are not measured before
 routing. RTL commits are those of this repository.
@@ -69,6 +70,66 @@ routing. RTL commits are those of this repository.
      - not routed
      - not routed
      - 32,685 placed cells, 2,804 um2
+   * - ``port_cts_2`` (`port_cts_2.rst`_)
+     - 17c8dac
+     - nap_port
+     - scan chains, clock tree, global route
+     - +23.3 / +44.8 / +140.1 after global route
+     - 0
+     - +1.7 / +2.0 / +4.4 ps at FF after the tree
+     - none
+     - not routed
+     - 58 lockups; 4,898 + 179 hold buffers; spread 79.8 ps
+   * - ``port_route_1`` (`port_route_1.rst`_)
+     - 17c8dac
+     - nap_port
+     - GDS, sign-off run
+     - +35.8 ps worst over all clocks (sign-off, SS)
+     - 0
+     - -8.0 ps at FF (9 endpoints), shift -4.4 ps at SS
+     - none
+     - 0 routing violations; drc passes
+     - 81,681 cells, 12,082 um2, 75.95% routed; spread 98.3 ps
+   * - ``top_grt_1`` (`top_grt_1.rst`_)
+     - 17c8dac
+     - nap_top
+     - trial tree and global route on estimated views
+     - not judged
+     -
+     -
+     - 8,460, then 333, then none
+     -
+     - trunk 248 ps to the partition pins
+   * - ``bench_3`` (`bench_3.rst`_)
+     - 17c8dac
+     - nap_top RTL
+     - bench, coverage, mutants
+     - tx 1000, rx 1000 flits per 1000 cycles
+     -
+     -
+     -
+     -
+     - coverage 100% / 100%; mutants 26 of 30, 18 of 20
+   * - ``reset_sim_1`` (`reset_sim_1.rst`_)
+     - 17c8dac
+     - both netlists
+     - four-state reset simulation
+     - dividers in phase
+     -
+     -
+     -
+     -
+     - control outputs known from cycle 22
+   * - ``scan_sim_1`` (`scan_sim_1.rst`_)
+     - 17c8dac
+     - both netlists
+     - scan shift simulation
+     - 16 of 16, 72 of 72 chains
+     -
+     -
+     -
+     -
+     -
    * - ``bench_1`` (`bench_1.rst`_)
      - 4b7adb3
      - nap_top RTL
@@ -115,6 +176,12 @@ routing. RTL commits are those of this repository.
 .. _port_cts_1.rst: port_cts_1.rst
 .. _port_grt_1.rst: port_grt_1.rst
 .. _top_place_2.rst: top_place_2.rst
+.. _port_cts_2.rst: port_cts_2.rst
+.. _port_route_1.rst: port_route_1.rst
+.. _top_grt_1.rst: top_grt_1.rst
+.. _bench_3.rst: bench_3.rst
+.. _reset_sim_1.rst: reset_sim_1.rst
+.. _scan_sim_1.rst: scan_sim_1.rst
 .. _bench_1.rst: bench_1.rst
 .. _bench_2.rst: bench_2.rst
 .. _short_rate_1.rst: short_rate_1.rst
