@@ -16,9 +16,10 @@ What changed against ``port_cts_1``:
 - The two divider gates and the three datapath gates are upsized to ICGx5,
   placed in a row beside the clock pin and fixed there (FIRM), so the tree
   builder no longer moves them.
-- ``-balance_levels``, and the root balance now brings every clock's mean to
-  the latest of the three: 5 buffers on the pin net for noc_clk, 3 behind
-  the clk_div4 divider gate.
+- The root balance now brings every clock's mean to the latest of the
+  three: 5 buffers on the pin net for noc_clk, 3 behind the clk_div4
+  divider gate. (``-balance_levels`` was also given, but the tree builder
+  reports it obsolete and ignores it; it has since been dropped.)
 - Hold repair may use the HB delay cells and works to a 5 ps margin (the
   specification's 10 ps uncertainty is in the SDC).
 

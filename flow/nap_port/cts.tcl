@@ -94,57 +94,13 @@ estimate_parasitics -placement
 
 # CLOCK TREE
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets
 
 # ROOT BALANCE
-# The tree builder balances each clock on its own and takes the divider gates'
-# clock pins for sinks of noc_clk, so it delays them to the noc_clk registers.
-# Those delay buffers are removed and the divider gates hang on the pin net.
+# The divider gates hang on the pin net, level with the root of noc_clk.
 set port_net [[$block findBTerm noc_clk] getNet]
-set removed {}
-foreach name $divider_gates {
-  set net [[[$block findInst $name] findITerm CLK] getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
-      break
-    }
-    lappend removed [[$driver getInst] getName]
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-puts "removed [llength $removed] delay buffers ahead of the divider gates"
-if {[llength $removed]} {
-  remove_buffers {*}$removed
-}
-foreach name $divider_gates {
-  set pin [[$block findInst $name] findITerm CLK]
-  $pin disconnect
-  $pin connect $port_net
-}
-
-# Buffers left without a load after the move
-set idle 1
-while {$idle} {
-  set idle 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-      continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
-      puts "removing idle clock buffer [$inst getName]"
-      foreach iterm [$inst getITerms] {
-        $iterm disconnect
-      }
-      if {$net ne "NULL"} {
-        odb::dbNet_destroy $net
-      }
-      odb::dbInst_destroy $inst
-      set idle 1
-    }
-  }
-}
+source $::env(FLOW_DIR)/../divider_root.tcl
+hang_divider_gates $divider_gates $port_net
 
 proc mean_latency {clocks} {
   set latencies [::clock_arrival::latencies]

@@ -94,55 +94,12 @@ estimate_parasitics -placement
 # No non-default rule on the clock nets: with the double spacing the global
 # router kept dropping the rule net by net and restarting its iterations.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # DIVIDER ON THE PIN NET
-# The tree builder takes the divider gates for sinks of noc_clk and delays
-# them to the noc_clk registers. Those delay buffers are removed and the gates
-# hang on the pin net, as in the partitions.
 set divider_gates {u_clkdiv.u_gate_div2.u_icg u_clkdiv.u_gate_div4.u_icg}
-set removed {}
-foreach name $divider_gates {
-  set net [[[$block findInst $name] findITerm CLK] getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
-      break
-    }
-    lappend removed [[$driver getInst] getName]
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-puts "removed [llength $removed] delay buffers ahead of the divider gates"
-if {[llength $removed]} {
-  remove_buffers {*}$removed
-}
-foreach name $divider_gates {
-  set pin [[$block findInst $name] findITerm CLK]
-  $pin disconnect
-  $pin connect $port_net
-}
-set idle 1
-while {$idle} {
-  set idle 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-      continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
-      puts "removing idle clock buffer [$inst getName]"
-      foreach iterm [$inst getITerms] {
-        $iterm disconnect
-      }
-      if {$net ne "NULL"} {
-        odb::dbNet_destroy $net
-      }
-      odb::dbInst_destroy $inst
-      set idle 1
-    }
-  }
-}
+source flow/divider_root.tcl
+hang_divider_gates $divider_gates $port_net
 
 # REGISTER FILE CLOCKS
 # Each register file gets a leaf buffer of its own, driven from the level
