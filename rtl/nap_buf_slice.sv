@@ -27,6 +27,16 @@ module nap_buf_slice (
     rd_row_q <= rd_row;
   end
 
+  // SLOT OF THIS CYCLE
+  // The divider's slot advances at the clk_div2 edge, so a register of that
+  // edge takes the slot that ends and adds one. The selects then come from a
+  // register beside the banks instead of the one counter of the top.
+  logic [1:0] slot_q;
+
+  always_ff @(posedge clk_div2) begin
+    slot_q <= slot + 2'd1;
+  end
+
   // BANK SELECT BY SLOT
   // In slot u bank b is written by port b - u + 1 and read by port b - u - 1.
   logic [3:0][1:0]  wr_port;
@@ -40,8 +50,8 @@ module nap_buf_slice (
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      wr_port[b] = 2'(b + 1) - slot;
-      rd_port[b] = 2'(b + 3) - slot;
+      wr_port[b] = 2'(b + 1) - slot_q;
+      rd_port[b] = 2'(b + 3) - slot_q;
       bank_wr_en[b] = wr_en_q[wr_port[b]];
       bank_wr_addr[b] = {wr_port[b], wr_row_q[wr_port[b]]};
       bank_wr_data[b] = wr_data_q[wr_port[b]];
@@ -101,7 +111,7 @@ module nap_buf_slice (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      rd_data[p] = bank_q[2'(p + 3) + slot];
+      rd_data[p] = bank_q[2'(p + 3) + slot_q];
     end
   end
 

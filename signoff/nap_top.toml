@@ -98,6 +98,12 @@ scheme = "qualified"
 from = ["u_regport.noc_rdata", "u_regport.noc_error"]
 reason = "result held while the acknowledge is high"
 
+# SCAN LOCKUPS
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another"
+
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
 module = "nap_port_regs"

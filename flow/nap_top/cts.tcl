@@ -136,7 +136,7 @@ dict for {macro pins} $macros {
   $buffer setLocation [expr {[$box xMin] - 2000}] [$box yMin]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach pin $pins {
