@@ -151,3 +151,17 @@ signoff:
 	  $(MAKE) $$target || { echo "$$target failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# KNOWN FAULT
+# A port disabled while the fabric offers a beat loses its entry's credits
+# (README, Open). The bench shows it with +disable_race, which no sign-off run
+# sets, so this target fails until the fault is mended.
+RACE_BUILD = build/bench_race
+
+.PHONY: bench-disable-race
+bench-disable-race:
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module nap_top_tb --Mdir $(RACE_BUILD) -o nap_top_tb \
+	  rtl/*.sv tb/models/*.v $(KIT_SEQ_MODEL) tb/nap_tb_pkg.sv tb/nap_top_tb.sv > $(RACE_BUILD).log 2>&1
+	$(RACE_BUILD)/nap_top_tb +test=regs +disable_race | tee $(RACE_BUILD)/run.log
+	! grep -q "BENCH FAIL" $(RACE_BUILD)/run.log

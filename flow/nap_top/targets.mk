@@ -121,7 +121,8 @@ grt-nap_top: $(TOP_BUILD)/7_grt.odb
 route-nap_top: $(TOP_BUILD)/6_final.odb
 gds-nap_top: $(TOP_BUILD)/6_final.gds
 
-$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_1_stitch.odb $(TOP_FLOW)/cts.tcl sdc/nap_top.func.sdc $(NAP_PORT_FINAL).odb
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_1_stitch.odb $(TOP_FLOW)/cts.tcl sdc/nap_top.func.sdc $(NAP_PORT_FINAL).odb \
+    $(TOP_VIEWS)/nap_port_fast.lib
 	$(TOP_ENV) TOP_IN=$< TOP_OUT=$(TOP_BUILD)/5_1_tree.odb CTS_STEP=tree PORT_LATENCY_PS=$(port_latency) \
 	  $(TOP_TIMED) $(TOP_BUILD)/cts.time $(TOP_OPENROAD) -log $(TOP_BUILD)/5_cts.log $(TOP_FLOW)/cts.tcl
 	$(TOP_ENV) $(TOP_FAST_ENV) TOP_IN=$(TOP_BUILD)/5_1_tree.odb TOP_OUT=$@ CTS_STEP=hold \
