@@ -65,14 +65,9 @@ set_input_delay {*}$div4_outside -min 0 $fab_in
 set_output_delay {*}$div4_outside -max 2000 $fab_out
 set_output_delay {*}$div4_outside -min 0 $fab_out
 
-# The fabric ports end on clk_div4 registers inside the partitions, but the
-# partition view times them against its noc_clk pin. Those registers capture
-# four noc_clk cycles after a clk_div4 launch and launch on a clk_div4 edge,
-# so setup spans four noc_clk cycles and hold stays on the launch edge.
-set_multicycle_path 4 -setup -end -from $fab_in
-set_multicycle_path 3 -hold -end -from $fab_in
-set_multicycle_path 4 -setup -start -to $fab_out
-set_multicycle_path 3 -hold -start -to $fab_out
+# The fabric ports end on clk_div4 registers inside the partitions. The
+# partition view carries no checks for a clock generated inside it, so these
+# budgets are timed at the partition level and in flat timing.
 
 # REGISTER PORT
 set cfg_outside [at_mean_arrival cfg_clk]

@@ -163,3 +163,8 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(NAP_PORT_FINAL).gds
 	  -rd in_files="$(ASAP7_CELL_GDS) $(NAP_PORT_FINAL).gds" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/gds.log
+
+# ROUTED LAYOUT PICTURE
+$(TOP_BUILD)/route.png: $(TOP_BUILD)/6_final.odb flow/nap_port/picture.py
+	ASAP7_TECH_LEF=$(ASAP7_TECH_LEF) ASAP7_CELL_LEFS="$(ASAP7_CELL_LEFS) $(TOP_MACRO_LEFS) $(TOP_VIEWS)/nap_port.lef" \
+	  klayout -zz -rd def_file=$(TOP_BUILD)/6_final.def -rd png_file=$@ -r flow/nap_port/picture.py

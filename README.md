@@ -10,17 +10,18 @@ behind bit-sliced, time-slotted crossbars), the four destination tables
 (`fakeregfile_64x64`), the top divider, the reset controller and a register
 port on its own clock.
 
-![nap_top placed: four partitions on the south, buffer slices and tables in the band above (run top_place_2)](doc/images/nap_top_place.png)
+![nap_port routed: 81,681 cells on M2 to M6, 134.5 x 118.3 um core (run port_route_1)](doc/images/nap_port_route.png)
 
-The design is **not signed off**: both levels are synthesized at full size
-and placed on their floorplans, and the clock tree, routing, GDS and the
-full sign-off runs are still to come.
+The design is **not signed off**. Both levels have been taken through
+scan, clock tree and routing to GDS in a first full pass, and `signoff` has
+been run on them; the misses stand in `signoff/pending` and under Open
+below. The RTL is frozen (see RTL freeze).
 
 ## Documents
 
 | document | contents |
 |---|---|
-| `doc/plan.rst` | the specification: units, clocks and slots, partition-to-top timing, resets, derived sizes and margins |
+| `doc/plan.rst` | the specification: units, clocks and slots, partition-to-top timing, resets, derived sizes and margins, floorplan, clock trees, scan chains |
 | `doc/interface.rst` | everything seen at the ports and registers: link protocol, flit formats, credits, AXI4-Stream rules, register map, resets |
 | `doc/design_review.rst` | the review table with the test or run that covers each row |
 | `doc/models.rst` | the Murphi models of the link protocol and the table pipeline |
@@ -32,7 +33,7 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs `signoff run signoff/nap_top.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/nap_top.toml --only lock,design,bench,coverage,mutants`,
 the partition flow through placement with its checks (unconstrained
 endpoints, unmatched constraints, placement, supplies, and
 `scripts/check_floorplan.tcl` for utilization, keep-outs, pin sides, macro
@@ -41,86 +42,110 @@ the placed partition and on the synthesized top.
 
 Tools the project needs, all used where they are installed: the `signoff`
 command (the project's sign-off; only SIGNOFF PASS is signed off),
-OpenROAD-flow-scripts at `$FLOW_HOME` with the ASAP7 platform, OpenROAD,
-Yosys, Verilator, Icarus Verilog, KLayout, and `rumur` for `make model`.
+OpenROAD-flow-scripts at `$FLOW_HOME` with the ASAP7 platform (synthesis),
+OpenROAD and OpenSTA, Yosys, Verilator, Icarus Verilog, KLayout, and `rumur`
+for `make model`.
 
-| target | what it builds |
+| target | what it builds or runs |
 |---|---|
-| `make rtl` | lint of both levels |
-| `make bench` | the twelve bench runs through `signoff` |
-| `make model` | the Murphi runs (`model/run.sh`, about 10 minutes, outside CI) |
-| `make synth`, `floorplan`, `place` | both levels; per level `synth-nap_port`, `floorplan-nap_port`, `pdn-nap_port`, `scan-nap_port`, `place-nap_port`, `abstract-nap_port`, `synth-nap_top`, `floorplan-nap_top`, `pdn-nap_top`, `scan-nap_top`, `place-nap_top` |
-| `make check-nap_port` | the placement checks in both modes and the floorplan check |
+| `make rtl`, `bench`, `model` | lint of both levels; the twelve bench runs through `signoff`; the Murphi runs (about 10 minutes, outside CI) |
+| `make synth`, `floorplan`, `place` | both levels |
+| per level | `synth-`, `floorplan-`, `pdn-`, `scan-`, `place-`, `stitch-`, `cts-`, `grt-`, `route-`, `gds-nap_port` and the same for `nap_top` |
+| `make abstract-nap_port` | the partition's hand-off views for the top: LEF and Liberty at SS, TT and FF, one corner a session, from the routed database and its SPEF |
+| `make signoff` | every level to GDS, `signoff run` on `nap_port` then `nap_top`, then the own checks below; it fails if any step fails |
+| `make reset-sim` | four-state Icarus simulation of both synthesized levels through reset |
+| `make scan-sim-nap_port`, `scan-sim-nap_top` | a pattern shifted through every scan chain of the routed netlists |
+| `make check-targets-nap_port`, `check-targets-nap_top` | insertion, skew, clock slew, SLVT share, channels and routed utilization in both modes |
+| `make flat-timing` | both routed netlists with their SPEF in one OpenSTA session per corner and mode |
+| `make eco-nap_port`, `eco-nap_top` | the ECO stage on the routed database (not in the chain to GDS yet, see Open) |
 
 Every stage saves its database under `build/<level>/`, and the next stage
-starts from it.
+starts from it. The hand-off views are `build/nap_port/6_final.{gds,v,spef,def}`,
+`build/nap_top/views/nap_port{.lef,_slow.lib,_typical.lib,_fast.lib}`, the
+top's `build/nap_top/6_final.{gds,v,spef}` and the SDCs in `sdc/`.
+
+## RTL freeze
+
+The RTL is frozen at commit f69845a. The partition's RTL has not changed
+since 17c8dac; f69845a gave the buffer slices registered slot selects,
+because the routed top missed setup by 312 ps on paths from the divider's
+slot counter (`runs/top_route_1`). From here on an RTL change needs a reason
+from a report, a review or a failing test. Three are called for already:
+
+- packed arrays for the registers that Yosys maps as memories, so that the
+  netlist's register names match the RTL (sign-off `rtl` on the partition,
+  `runs/port_route_1`);
+- table requests gated by the datapath enable, for the disable race that
+  `make bench-disable-race` shows;
+- a register stage on the read crossbar, or a floorplan that shortens it,
+  for the top's read paths into the partitions (`runs/top_route_2`).
 
 ## Targets and results
 
-Figures come from the runs named. The RTL has not changed since commit
-17c8dac, on which every flow figure was made; the bench figures and mutants
-are from the bench of commit 06bc8f4 (`bench_2`, and CI's run of that
-commit from a clean checkout). `runs/` has each record. Timing before the clock
-tree is at SS with ideal clocks, uncertainty and 5% derates.
+Figures come from the runs named, on the RTL of 17c8dac and the flow of the
+commit that adds the run's record. Timing is at SS with 5% derates and the
+specification's uncertainty; sign-off figures are from `signoff run`.
 
 | target | specification | result | run |
 |---|---|---|---|
 | link rate, workload | 995 flits per 1000 cycles, tx and rx | 1000 tx, 1000 rx | `bench_1` |
 | short packets | 500 / 750 / 1000 for 1 / 2 / 3 payload flits (`plan.rst`) | 500 / 750 / 1000 | `short_rate_1` |
 | three sources into one queue | 940 (review R1) | 963 | `bench_1` |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 (open) | `bench_2` |
-| credit-flit share, two-way traffic | well under 1% (plan) | 1.9% | `bench_1` |
-| setup uncertainty | 3% of each period | in every SDC; `sdc` passes in early runs | CI |
-| hold uncertainty | 10 ps | in every SDC | CI |
-| port budgets | 400 ps links, 2.0 ns fabric, 4.5 ns register port | in the SDCs, `at_mean_arrival`; `sdc` passes | CI |
-| no false path or clock group among synchronous clocks | none | none; `exceptions` passes | CI |
-| partition cells | about 26,000 | 74,604 at `RX_DEPTH` 8, the minimum | `port_place_1` |
-| top cells | about 18,000 | 12,782 synthesized, 6,075 port buffers added at placement | `top_place_1` |
-| partition utilization | 62% | 62.07% (core 134.5 x 118.3 um) | `port_place_1` |
-| channels between partitions | at most 10 um | 8 um | `top_place_1` |
-| placed WNS, partition | within 5% of each period | +191.4 / +168.3 / +390.5 ps | `port_grt_1` (placement of `port_place_2`) |
-| placed WNS, top | within 5% of each period | +73.4 / +89.5 / +1,620 ps, cfg_clk +4,838 ps (estimate: partition view without its own tree) | `top_place_2` |
-| SLVT share | at most 35% of cells | partition 7.9% synthesized, 3.5% placed; top 21.4% synthesized | `port_place_1`, `top_place_1` |
-| routing layers | M1-M6 partition, M1-M7 top | partition globally routed on M2-M6 with no overflow; top not routed | `port_grt_1` |
-| insertion delay | 595 ps noc_clk, 714 ps divided | partition alone 368 to 489 ps at SS from its pin; from the top pin not measured yet | `port_grt_1` |
-| skew | 80 ps in a partition, 100 ps across | partition 121.3 ps over all three clocks (37.3 ps on the earlier placement, `port_cts_1`); across the hierarchy not measured yet | `port_grt_1` |
-| static IR drop | 3% a rail, 1.5% a level | not measured yet | |
-| dividers in phase, four-state reset | shown in Icarus | not run yet | |
-| sign-off, both levels and modes | SIGNOFF PASS | not run: no routed database | |
+| coverage | 90% of lines and branches | 100% (1,302 lines, 563 branches) | CI, `bench_3` |
+| mutants | 26 of 30, 14 of 20 in control | top draw 26 of 30, 18 of 20; partition draw 25 of 30 (open) | `bench_3`, `port_route_1` |
+| credit-flit share, two-way traffic | well under 1% (plan) | 1.9% (open) | `bench_1` |
+| partition setup, routed | no negative slack | +35.8 ps at SS (sign-off, every mode) | `port_route_1` |
+| partition hold, routed | no negative slack | -8.0 ps at FF on 9 endpoints, shift -4.4 to -8.0 ps (open) | `port_route_1` |
+| partition DRC, LVS, antenna | as a stock block | drc and lvs pass (no LVS deck: metal traced to pins), no antenna violation | `port_route_1` |
+| top setup and hold, routed | no negative slack | see `runs/top_route_1` | `top_route_1` |
+| partition cells | about 26,000 | 74,604 at `RX_DEPTH` 8, the minimum; 81,681 routed | `port_place_1`, `port_route_1` |
+| partition utilization | 62% | 62.07% at sizing (core 134.5 x 118.3 um, die 136.7 x 120.4 um); 75.95% routed | `port_place_1`, `port_route_1` |
+| channels between partitions | at most 10 um | 8.0 um | `top_route_1` |
+| SLVT share | at most 35% of cells | partition 3.67% routed; top see `top_route_1` | `port_route_1` |
+| routing layers | M1-M6 partition, M1-M7 top | partition routed on M2-M6 with 0 violations; top on M2-M7 | `port_route_1`, `top_route_1` |
+| insertion delay from the pin, partition | (595 / 714 ps from the top pin) | 456.0 / 464.1 / 401.7 ps (noc_clk / clk_div2 / clk_div4) from the partition pin | `port_route_1` |
+| insertion delay from the top pin | 595 ps noc_clk, 714 ps divided | trunk to the partition pins 243 ps, so about 700 ps (open) | `top_route_1` |
+| skew in a partition | 80 ps | 98.3 ps over all clocks, 84.5 ps worst path (open) | `port_route_1` |
+| clock slew | kit: 60 ps at register clock pins (TT); built for SS | partition 54.6 ps at SS, 29.5 ps at TT | `port_route_1` |
+| static IR drop | 3% a rail, 1.5% a level | partition passes sign-off's `ir` at 1.5% | `port_route_1` |
+| dividers in phase, four-state reset | shown in Icarus | five dividers in phase, control outputs known from cycle 22 | `reset_sim_1` |
+| scan shift | every chain | partition 16 of 16 chains (1,015 or 1,016 flops); top 72 of 72 on the clock-tree netlist | `scan_sim_1` |
+| sign-off, both levels and modes | SIGNOFF PASS | partition FAIL (gatesim, mutants; open: rtl, slack, electrical); top see `top_route_1` | `port_route_1`, `top_route_1` |
 
 ## Closed and open
 
 Closed: the specification and interface, the design review table, the
-Murphi models (all runs as expected), the RTL of every unit at full size,
-the top-level bench (twelve runs pass), both levels synthesized and placed
-on their floorplans with positive slack, and `signoff --early` on both
-levels.
+Murphi models, the RTL at full size, the bench (twelve runs, 100% line and
+branch coverage, the top draw's mutant bars), scan stitching by location
+with lockup latches at both levels, both clock trees with the divider gates
+at the partition root and an H trunk at the top, the partition routed to
+GDS with no routing violation, the partition's hand-off views, and the
+project's own checks (reset simulation, scan shift, target checks, flat
+timing), each seen to fail on a bad input.
 
 Open, each with its figure:
 
-- Mutants: 25 of 30 caught over all modules in `bench_2` (26 needed), 18
-  of 20 in control logic (14 needed). The five survivors change no port
-  behaviour that a test can see (`runs/bench_2.rst`); the row stands in
-  `tb/pending`.
+- Partition hold misses of up to 8 ps at FF and 4.4 ps at SS in shift, and
+  one slew of 337.8 ps against 320 ps, after extraction. The ECO stage
+  (`make eco-nap_port`) is written, but its hold session on OpenRCX
+  parasitics saw 13,962 endpoints under its 15 ps margin against the 75
+  that sign-off reports, and was stopped; it is not in the flow's chain.
+- Partition sign-off `rtl`: 1,030 registers unproved, because Yosys names
+  the registers of memory-style arrays `slot_count[0][k]`. `equiv` and
+  `gatesim` pass on the final netlist.
+- Partition mutant draw: 25 of 30 (26 needed); the top's draw passes.
+- Partition skew: 98.3 ps spread over all clocks and 84.5 ps on the worst
+  path, against 80 ps. Insertion from the top pin is about 700 ps, over
+  595 ps, since the trunk takes 243 ps and the partition tree 400 ps.
+- The top's read crossbar and slot decode: see `runs/top_route_1`.
 - The partition is 74,604 cells against the planned 26,000, so the planned
-  size is corrected. The receive rings, packet store and widen store are
-  most of it.
+  size is corrected. The locked size limits (52,000 and 36,000 cells) are
+  twice the specification's 26,000 and 18,000.
 - Credit flits take 1.9% of the links in the workload, over the plan's 1%.
-- The bench's check that a credit flit does not leave before its wait can
-  pass without effect: its timestamp queue can hold stale entries. A
-  strict check of the wait rule is not in the bench yet.
 - Packets of 3 to 8 flits on mixed VCs reach 778 to 959 of their fabric
   limit in the receive unit bench, because reading waits for a packet's
   first bank.
-- The partition's clock tree misses skew (121.3 ps over all clocks against
-  80 ps), leaves the clk_div2 divider gate away from the root, and leaves
-  139 to 164 ps of slew on the divider gates' clock pins (kit limit 60 ps);
-  after global route noc_clk misses setup by 39.8 ps on 2 endpoints
-  (`port_cts_1`, `port_grt_1`).
-- The top's clock tree, scan stitching, routing, GDS, hand-off views, flat timing,
-  coverage and the project's own scripts for scan shift, four-state reset,
-  insertion, skew and IR drop are not done. Icarus does not yet elaborate
-  `nap_link_rx` and the top, which the four-state reset simulation needs.
-- The top's placement uses the partition's view written from a throw-away
-  tree estimate, so its slack is an estimate, and the SRAM Liberty is
-  typical-only (derated 10%).
+- The register files have a typical view only (derated 10%), so every
+  figure that rests on them is an estimate.
+- Icarus 13 does not elaborate the RTL (`nap_link_rx`, `nap_rst_ctl`,
+  `nap_top`), so the reset simulation runs on the synthesized netlists.
