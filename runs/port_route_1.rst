@@ -72,3 +72,24 @@ not in the chain to ``6_final``.
 
 What was not checked: the ECO route session never ran, and drc read only the
 37 windows that the command draws.
+
+Second sign-off run
+-------------------
+
+The same layout, after the structure entries, the pending rows and the
+bench tests for three survivors of the partition's draw
+(``signoff run signoff/nap_port.toml -j 6 --record``, 31 minutes):
+``SIGNOFF OPEN nap_port``, 23 checks passed, rtl, slack and electrical open
+as listed. Mutants 28 of 30 over all modules and 19 of 20 in control;
+gatesim 24 of 24. By mode and corner (ns)::
+
+    setup_slack_func_SS 0.035842  TT 0.174947  FF 0.24299
+    hold_slack_func_SS  0.002502  TT 0.002062  FF -0.008031
+    setup_slack_shift_SS 4.393166 TT 4.495566  FF 4.544186
+    hold_slack_shift_SS -0.004352 TT -0.007023 FF -0.008031
+    clock_skew_ns 0.0983  clock_slew_ps 29.5 (TT)  port_skew_ns 0.0233
+    ir_drop_pct 0.497  power_mw 19.14
+
+The first run failed gatesim on ``test=regs`` with the synthesized netlist
+(the watchdog); the bench was being edited while it ran, and the second
+run, on the finished bench, passed it from every start.

@@ -1,8 +1,8 @@
 Runs
 ====
 
-One row per run that decided something. The RTL was frozen at 17c8dac
-(see the README). WNS and TNS are at the SS corner
+One row per run that decided something. The partition's RTL has not
+changed since 17c8dac; the RTL was frozen at f69845a (see the README). WNS and TNS are at the SS corner
 with 5% derates and the setup uncertainty of the specification, with ideal
 clocks before the clock tree. Hold, overflow and DRC are not measured before
 routing. RTL commits are those of this repository.
@@ -100,6 +100,26 @@ routing. RTL commits are those of this repository.
      - 8,460, then 333, then none
      -
      - trunk 248 ps to the partition pins
+   * - ``top_route_1`` (`top_route_1.rst`_)
+     - 17c8dac
+     - nap_top
+     - GDS, sign-off run
+     - -312.2 ps (divider phase to the slices)
+     - -145.2 ns
+     - -5.4 ps at SS
+     - none
+     - 0 routing violations; drc passes
+     - 3 stopped tree runs before
+   * - ``top_route_2`` (`top_route_2.rst`_)
+     - f69845a
+     - nap_top
+     - GDS, sign-off run
+     - -281.0 ps (slot register to the partitions)
+     - -105.3 ns
+     - -23.9 ps at SS
+     - none
+     - 0 routing violations
+     - insertion 890.8 / 801.3 ps, skew 216.1 ps
    * - ``bench_3`` (`bench_3.rst`_)
      - 17c8dac
      - nap_top RTL
@@ -180,6 +200,8 @@ routing. RTL commits are those of this repository.
 .. _port_route_1.rst: port_route_1.rst
 .. _top_grt_1.rst: top_grt_1.rst
 .. _bench_3.rst: bench_3.rst
+.. _top_route_1.rst: top_route_1.rst
+.. _top_route_2.rst: top_route_2.rst
 .. _reset_sim_1.rst: reset_sim_1.rst
 .. _scan_sim_1.rst: scan_sim_1.rst
 .. _bench_1.rst: bench_1.rst

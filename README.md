@@ -10,7 +10,7 @@ behind bit-sliced, time-slotted crossbars), the four destination tables
 (`fakeregfile_64x64`), the top divider, the reset controller and a register
 port on its own clock.
 
-![nap_port routed: 81,681 cells on M2 to M6, 134.5 x 118.3 um core (run port_route_1)](doc/images/nap_port_route.png)
+![nap_top routed: four partitions on the south, buffer slices and tables in the band, 583.6 x 189.0 um (run top_route_2)](doc/images/nap_top_route.png)
 
 The design is **not signed off**. Both levels have been taken through
 scan, clock tree and routing to GDS in a first full pass, and `signoff` has
@@ -82,49 +82,65 @@ from a report, a review or a failing test. Three are called for already:
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL of 17c8dac and the flow of the
-commit that adds the run's record. Timing is at SS with 5% derates and the
-specification's uncertainty; sign-off figures are from `signoff run`.
+Figures come from the runs named: the partition's on the RTL of 17c8dac
+(unchanged since), the top's on the RTL of f69845a, each with the flow of
+the commit that adds its record. Timing is at SS with 5% derates and the
+specification's uncertainty; sign-off figures are from `signoff run`. The
+routed partition picture is `doc/images/nap_port_route.png`.
 
 | target | specification | result | run |
 |---|---|---|---|
 | link rate, workload | 995 flits per 1000 cycles, tx and rx | 1000 tx, 1000 rx | `bench_1` |
 | short packets | 500 / 750 / 1000 for 1 / 2 / 3 payload flits (`plan.rst`) | 500 / 750 / 1000 | `short_rate_1` |
 | three sources into one queue | 940 (review R1) | 963 | `bench_1` |
-| coverage | 90% of lines and branches | 100% (1,302 lines, 563 branches) | CI, `bench_3` |
-| mutants | 26 of 30, 14 of 20 in control | top draw 26 of 30, 18 of 20; partition draw 25 of 30 (open) | `bench_3`, `port_route_1` |
+| coverage | 90% of lines and branches | 100% (1,302 lines, 563 branches) | `bench_3` |
+| mutants | 26 of 30, 14 of 20 in control | top draw 26 of 30, 18 of 20; partition draw 28 of 30, 19 of 20 | `bench_3`, `port_route_1` |
 | credit-flit share, two-way traffic | well under 1% (plan) | 1.9% (open) | `bench_1` |
-| partition setup, routed | no negative slack | +35.8 ps at SS (sign-off, every mode) | `port_route_1` |
-| partition hold, routed | no negative slack | -8.0 ps at FF on 9 endpoints, shift -4.4 to -8.0 ps (open) | `port_route_1` |
-| partition DRC, LVS, antenna | as a stock block | drc and lvs pass (no LVS deck: metal traced to pins), no antenna violation | `port_route_1` |
-| top setup and hold, routed | no negative slack | see `runs/top_route_1` | `top_route_1` |
-| partition cells | about 26,000 | 74,604 at `RX_DEPTH` 8, the minimum; 81,681 routed | `port_place_1`, `port_route_1` |
+| setup, partition | no negative slack | +35.8 / +174.9 / +243.0 ps at SS / TT / FF in func, +4.39 ns and more in shift | `port_route_1` |
+| hold, partition | no negative slack | func +2.5 / +2.1 / -8.0 ps, shift -4.4 / -7.0 / -8.0 ps at SS / TT / FF (open) | `port_route_1` |
+| setup and hold, top | no negative slack | setup -281.0 ps, hold -23.9 ps at SS after extraction (open) | `top_route_2` |
+| DRC, LVS, antenna | as a stock block | partition and top: drc and lvs pass (no LVS deck: metal traced to pins; drc on the windows the command draws), no antenna violation, 0 routing violations | `port_route_1`, `top_route_1` |
+| partition cells | about 26,000 | 74,604 synthesized at `RX_DEPTH` 8, the minimum; 81,681 routed | `port_place_1`, `port_route_1` |
 | partition utilization | 62% | 62.07% at sizing (core 134.5 x 118.3 um, die 136.7 x 120.4 um); 75.95% routed | `port_place_1`, `port_route_1` |
-| channels between partitions | at most 10 um | 8.0 um | `top_route_1` |
-| SLVT share | at most 35% of cells | partition 3.67% routed; top see `top_route_1` | `port_route_1` |
-| routing layers | M1-M6 partition, M1-M7 top | partition routed on M2-M6 with 0 violations; top on M2-M7 | `port_route_1`, `top_route_1` |
-| insertion delay from the pin, partition | (595 / 714 ps from the top pin) | 456.0 / 464.1 / 401.7 ps (noc_clk / clk_div2 / clk_div4) from the partition pin | `port_route_1` |
-| insertion delay from the top pin | 595 ps noc_clk, 714 ps divided | trunk to the partition pins 243 ps, so about 700 ps (open) | `top_route_1` |
-| skew in a partition | 80 ps | 98.3 ps over all clocks, 84.5 ps worst path (open) | `port_route_1` |
-| clock slew | kit: 60 ps at register clock pins (TT); built for SS | partition 54.6 ps at SS, 29.5 ps at TT | `port_route_1` |
-| static IR drop | 3% a rail, 1.5% a level | partition passes sign-off's `ir` at 1.5% | `port_route_1` |
+| channels between partitions | at most 10 um | 8.0 um | `top_route_2` |
+| SLVT share | at most 35% of cells | partition 3.67%, top 12.66% | `port_route_1`, `top_route_2` |
+| routing layers | M1-M6 partition, M1-M7 top | routed on M2-M6 and M2-M7 | `port_route_1`, `top_route_2` |
+| insertion delay | 595 ps noc_clk, 714 ps divided, from the top pin | partition alone 456.0 / 464.1 / 401.7 ps from its pin; top registers 890.8 / 801.3 ps (open) | `port_route_1`, `top_route_2` |
+| skew | 80 ps in a partition, 100 ps across | partition 98.3 ps over all clocks, 84.5 ps worst path; top 216.1 ps and 176.5 ps (open) | `port_route_1`, `top_route_2` |
+| clock slew | kit: 60 ps at register clock pins (TT); built for SS | partition 54.6 ps at SS, 29.5 ps at TT; top 365.2 ps at SS on lockup latches (open) | `port_route_1`, `top_route_2` |
+| static IR drop | 3% a rail, 1.5% a level | partition 0.50% (3.5 mV) | `port_route_1` |
 | dividers in phase, four-state reset | shown in Icarus | five dividers in phase, control outputs known from cycle 22 | `reset_sim_1` |
-| scan shift | every chain | partition 16 of 16 chains (1,015 or 1,016 flops); top 72 of 72 on the clock-tree netlist | `scan_sim_1` |
-| sign-off, both levels and modes | SIGNOFF PASS | partition FAIL (gatesim, mutants; open: rtl, slack, electrical); top see `top_route_1` | `port_route_1`, `top_route_1` |
+| scan shift | every chain | partition 16 of 16; top 72 of 72 on `top_route_1`'s netlist | `scan_sim_1`, `top_route_1` |
+| sign-off | SIGNOFF PASS | partition SIGNOFF OPEN (rtl, slack, electrical pending); top see `top_route_2` | `port_route_1`, `top_route_2` |
 
 ## Closed and open
 
 Closed: the specification and interface, the design review table, the
 Murphi models, the RTL at full size, the bench (twelve runs, 100% line and
-branch coverage, the top draw's mutant bars), scan stitching by location
-with lockup latches at both levels, both clock trees with the divider gates
-at the partition root and an H trunk at the top, the partition routed to
-GDS with no routing violation, the partition's hand-off views, and the
-project's own checks (reset simulation, scan shift, target checks, flat
-timing), each seen to fail on a bad input.
+branch coverage, both mutant draws over their bars), scan stitching by
+location with lockup latches at both levels, both clock trees (the divider
+gates fixed at the partition root, an H trunk at the top), both levels
+routed to GDS with no routing violation, the partition's hand-off views,
+and the project's own checks (reset simulation, scan shift, target checks,
+flat timing), each seen to fail on a bad input. The partition's sign-off run
+is OPEN: every failure stands in `signoff/pending`.
 
 Open, each with its figure:
 
+- Top timing: setup -281 ps at SS on 872 endpoints, from each slice's slot
+  register through its select tree and across the band into the partitions;
+  hold -23.9 ps at SS from the partitions into the slices (hold is repaired
+  at FF only); in shift, hold -493 ps on the register side, whose tree
+  through the clock mux is about 500 ps shorter than the rest
+  (`runs/top_route_2`). Flat timing reads setup -283.8 ps and hold down to
+  -104.3 ps at SS.
+- Top clocks: insertion 890.8 ps (noc_clk) and 801.3 ps (clk_div2) from the
+  top pin, against 595 and 714 ps; skew 216.1 ps over all top registers;
+  365 ps of slew on the clock pins of the top's lockup latches.
+- The top's fabric ports: the partition view carries no checks for the
+  partition's own clk_div4, so at the top 2,436 fabric endpoints are
+  unconstrained and the command lists 2,439 crossings from them. They are
+  timed at the partition level and in flat timing.
 - Partition hold misses of up to 8 ps at FF and 4.4 ps at SS in shift, and
   one slew of 337.8 ps against 320 ps, after extraction. The ECO stage
   (`make eco-nap_port`) is written, but its hold session on OpenRCX
@@ -133,11 +149,11 @@ Open, each with its figure:
 - Partition sign-off `rtl`: 1,030 registers unproved, because Yosys names
   the registers of memory-style arrays `slot_count[0][k]`. `equiv` and
   `gatesim` pass on the final netlist.
-- Partition mutant draw: 25 of 30 (26 needed); the top's draw passes.
-- Partition skew: 98.3 ps spread over all clocks and 84.5 ps on the worst
-  path, against 80 ps. Insertion from the top pin is about 700 ps, over
-  595 ps, since the trunk takes 243 ps and the partition tree 400 ps.
-- The top's read crossbar and slot decode: see `runs/top_route_1`.
+- Partition skew: 98.3 ps over all clocks and 84.5 ps on the worst path,
+  against 80 ps.
+- A beat taken at the clk_div4 edge where a port disable takes effect loses
+  its entry's credits, and the packet is never sent: `make
+  bench-disable-race` fails (`signoff/pending`).
 - The partition is 74,604 cells against the planned 26,000, so the planned
   size is corrected. The locked size limits (52,000 and 36,000 cells) are
   twice the specification's 26,000 and 18,000.
