@@ -120,6 +120,16 @@ routing. RTL commits are those of this repository.
      - none
      - 0 routing violations
      - insertion 890.8 / 801.3 ps, skew 216.1 ps
+   * - ``flat_1`` (`flat_1.rst`_)
+     - f69845a
+     - both levels, flat
+     - flat timing, SS and FF
+     - -283.8 / -197.6 / +340.0 at SS
+     -
+     - -104.3 ps at SS, -85.7 ps at FF
+     -
+     -
+     - insertion 890.8 / 801.3 / 670.5 ps from the top pin
    * - ``bench_3`` (`bench_3.rst`_)
      - 17c8dac
      - nap_top RTL
@@ -202,6 +212,7 @@ routing. RTL commits are those of this repository.
 .. _bench_3.rst: bench_3.rst
 .. _top_route_1.rst: top_route_1.rst
 .. _top_route_2.rst: top_route_2.rst
+.. _flat_1.rst: flat_1.rst
 .. _reset_sim_1.rst: reset_sim_1.rst
 .. _scan_sim_1.rst: scan_sim_1.rst
 .. _bench_1.rst: bench_1.rst

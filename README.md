@@ -99,6 +99,7 @@ routed partition picture is `doc/images/nap_port_route.png`.
 | setup, partition | no negative slack | +35.8 / +174.9 / +243.0 ps at SS / TT / FF in func, +4.39 ns and more in shift | `port_route_1` |
 | hold, partition | no negative slack | func +2.5 / +2.1 / -8.0 ps, shift -4.4 / -7.0 / -8.0 ps at SS / TT / FF (open) | `port_route_1` |
 | setup and hold, top | no negative slack | setup -281.0 ps, hold -23.9 ps at SS after extraction (open) | `top_route_2` |
+| flat timing, both levels | no negative slack | setup -283.8 ps, hold -104.3 ps at SS; fabric paths +340.0 ps (open) | `flat_1` |
 | DRC, LVS, antenna | as a stock block | partition and top: drc and lvs pass (no LVS deck: metal traced to pins; drc on the windows the command draws), no antenna violation, 0 routing violations | `port_route_1`, `top_route_1` |
 | partition cells | about 26,000 | 74,604 synthesized at `RX_DEPTH` 8, the minimum; 81,681 routed | `port_place_1`, `port_route_1` |
 | partition utilization | 62% | 62.07% at sizing (core 134.5 x 118.3 um, die 136.7 x 120.4 um); 75.95% routed | `port_place_1`, `port_route_1` |
