@@ -65,3 +65,25 @@ routed parasitics; hold repair at SS as well as FF on the crossings; select
 registers per port in each slice, or a register stage on the read
 crossbar, for the read paths; and the scan lockups on the register clock in
 the tree (their clock pins carry the 365 ps of slew).
+
+Sign-off run
+------------
+
+``signoff run signoff/nap_top.toml -j 8 --record`` (46 minutes):
+``SIGNOFF FAIL nap_top``, 23 checks passed (among them structure, equiv,
+rtl, gatesim, mutants 26 of 30 and 18 of 20, coverage, power 200 mW, ir
+0.75%, drc on 225 of 1,121 windows, lvs with the register files as LEF
+black boxes, routing, macros, sdc, exceptions); failed crossings, slack,
+clocks, electrical and constrained; levels open, since the partition's own
+run is OPEN. By mode and corner (ns)::
+
+    setup_slack_func_SS -0.280979  TT -0.080158  FF -0.014366
+    hold_slack_func_SS  -0.023872  TT -0.016854  FF -0.026446
+    setup_slack_shift_SS 4.062387  TT 4.17984   FF 4.245634
+    hold_slack_shift_SS -0.493084  TT -0.364371 FF -0.294494
+    clock_latency_ns 0.790  clock_skew_ns 0.467  clock_slew_ps 353.2 (TT)
+
+The misses were then listed in ``signoff/pending``, and a run of those
+groups alone (``--only slack,electrical,crossings,clocks,constrained,levels``)
+reports them open. ``make scan-sim-nap_top`` on this routed netlist passed
+all 72 chains (115 s).

@@ -109,10 +109,11 @@ routed partition picture is `doc/images/nap_port_route.png`.
 | insertion delay | 595 ps noc_clk, 714 ps divided, from the top pin | partition alone 456.0 / 464.1 / 401.7 ps from its pin; top registers 890.8 / 801.3 ps (open) | `port_route_1`, `top_route_2` |
 | skew | 80 ps in a partition, 100 ps across | partition 98.3 ps over all clocks, 84.5 ps worst path; top 216.1 ps and 176.5 ps (open) | `port_route_1`, `top_route_2` |
 | clock slew | kit: 60 ps at register clock pins (TT); built for SS | partition 54.6 ps at SS, 29.5 ps at TT; top 365.2 ps at SS on lockup latches (open) | `port_route_1`, `top_route_2` |
-| static IR drop | 3% a rail, 1.5% a level | partition 0.50% (3.5 mV) | `port_route_1` |
+| static IR drop | 3% a rail, 1.5% a level | partition 0.50% (3.5 mV), top 0.75% (5.3 mV), 1.25% together | `port_route_1`, `top_route_2` |
 | dividers in phase, four-state reset | shown in Icarus | five dividers in phase, control outputs known from cycle 22 | `reset_sim_1` |
-| scan shift | every chain | partition 16 of 16; top 72 of 72 on `top_route_1`'s netlist | `scan_sim_1`, `top_route_1` |
-| sign-off | SIGNOFF PASS | partition SIGNOFF OPEN (rtl, slack, electrical pending); top see `top_route_2` | `port_route_1`, `top_route_2` |
+| scan shift | every chain | partition 16 of 16; top 72 of 72 on the routed netlist | `scan_sim_1`, `top_route_2` |
+| sign-off | SIGNOFF PASS | partition SIGNOFF OPEN (rtl, slack, electrical pending); top SIGNOFF FAIL in its full run (crossings, slack, clocks, electrical, constrained; levels open), whose misses now stand in `signoff/pending` | `port_route_1`, `top_route_2` |
+| DRC, LVS of the top | as a stock block | drc passes (225 of 1,121 windows), lvs passes with the register files as LEF black boxes | `top_route_2` |
 
 ## Closed and open
 
