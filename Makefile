@@ -6,6 +6,9 @@ FLOW_HOME ?= /opt/orfs/flow
 include flow/common.mk
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+# Detailed routing, the longest serial step, runs on more threads than the
+# rest. A route repeats exactly only at the same count.
+ROUTE_THREADS = 8
 TIMED = /usr/bin/time -f '%e s, %M kB'
 SLVT_LIMIT_PCT = 35
 
@@ -133,11 +136,16 @@ include flow/clock_reports.mk
 
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on each level in
-# turn, then the project's own checks. Each step runs even when one before it
-# failed, and the target fails if any did.
+# Every level from its sources to GDS, the sign-off command on each level,
+# then the project's own checks. Steps that do not depend on each other run
+# side by side: the partition's sign-off beside the top's flow, then the
+# top's sign-off beside the own checks and the hand-off views. Each step runs
+# even when one before it failed, and the target fails if any did. Each
+# step's log is build/signoff_STEP.log, and its wall time goes to
+# build/signoff_times.txt.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS = reset-sim scan-sim-nap_port scan-sim-nap_top check-targets-nap_port check-targets-nap_top flat-timing
+SIGNOFF_TIMES = build/signoff_times.txt
 
 .PHONY: signoff signoff-nap_port signoff-nap_top
 
@@ -147,21 +155,36 @@ signoff-nap_port: $(PORT_BUILD)/6_final.gds
 signoff-nap_top: build/nap_top/6_final.gds
 	$(SIGNOFF) signoff/nap_top.toml -j $(SIGNOFF_JOBS)
 
+# $(1) step, run by make, timed and logged
+signoff_step = start=$$(date +%s); $(MAKE) $(1) > build/signoff_$(1).log 2>&1 && rc=0 || rc=$$?; \
+  echo "$(1): exit $$rc, $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_TIMES); test $$rc -eq 0
+
 signoff:
+	mkdir -p build
+	echo "make signoff at $$(git rev-parse --short HEAD 2>/dev/null || echo 'no commit'), started $$(date -u +%FT%TZ)" > $(SIGNOFF_TIMES)
 	status=0; \
-	for target in signoff-nap_port signoff-nap_top $(OWN_CHECKS) views clock-reports; do \
-	  $(MAKE) $$target || { echo "$$target failed"; status=1; }; \
+	{ $(call signoff_step,gds-nap_port); } || status=1; \
+	{ $(call signoff_step,signoff-nap_port); } & partition=$$!; \
+	{ $(call signoff_step,gds-nap_top); } || status=1; \
+	wait $$partition || status=1; \
+	{ $(call signoff_step,signoff-nap_top); } & top=$$!; \
+	for target in $(OWN_CHECKS) views clock-reports; do \
+	  { $(call signoff_step,$$target); } || status=1; \
 	done; \
+	wait $$top || status=1; \
+	echo "finished $$(date -u +%FT%TZ)" >> $(SIGNOFF_TIMES); \
+	cat $(SIGNOFF_TIMES); \
 	exit $$status
 
-# KNOWN FAULT
-# A port disabled while the fabric offers a beat loses its entry's credits
-# (README, Open). The bench's disable_race test shows it, and this target runs
-# that test alone, so it fails until the fault is mended. The build also binds
-# tb/nap_read_latency.sv into each partition, which checks every buffer read
-# against the bound of 6 clk_div2 cycles at the partition pins. The sign-off
-# bench may not look inside the design, so the check lives only here. The same
-# binary runs any test, for example $(RACE_BUILD)/nap_top_tb +test=overrun.
+# BENCH WITH INTERNAL CHECKERS
+# The bench's disable_race test (a port disabled while the fabric offers a
+# beat), with two checkers bound inside the design, which the sign-off bench
+# may not do. tb/nap_read_latency.sv checks every buffer read against the
+# bound of 6 clk_div2 cycles at the partition pins. tb/nap_fabric_phase.sv
+# checks that every partition's clk_div4, which clocks its fabric registers,
+# rises on exactly the noc_clk edges that div4_sync marks, the proof behind
+# the top's fabric multicycles. The same binary runs any test, for example
+# $(RACE_BUILD)/nap_top_tb +test=overrun.
 RACE_BUILD = build/bench_race
 
 .PHONY: bench-disable-race
@@ -169,7 +192,8 @@ bench-disable-race:
 	mkdir -p $(RACE_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	  --top-module nap_top_tb --Mdir $(RACE_BUILD) -o nap_top_tb \
-	  rtl/*.sv tb/models/*.v $(KIT_SEQ_MODEL) tb/nap_tb_pkg.sv tb/nap_top_tb.sv tb/nap_read_latency.sv > $(RACE_BUILD).log 2>&1
+	  rtl/*.sv tb/models/*.v $(KIT_SEQ_MODEL) tb/nap_tb_pkg.sv tb/nap_top_tb.sv tb/nap_read_latency.sv tb/nap_fabric_phase.sv \
+	  > $(RACE_BUILD).log 2>&1
 	$(RACE_BUILD)/nap_top_tb +test=disable_race | tee $(RACE_BUILD)/run.log
 	grep -qx "BENCH PASS" $(RACE_BUILD)/run.log
 	! grep -q "BENCH FAIL" $(RACE_BUILD)/run.log

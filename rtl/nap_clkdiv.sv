@@ -1,5 +1,7 @@
 // Clock divider, phase counter and logic reset.
-module nap_clkdiv (
+module nap_clkdiv #(
+  parameter bit DIV4 = 1'b1  // the top's divider has no clk_div4 register to drive
+) (
   input  logic       noc_clk,
   input  logic       rst_in,
   input  logic       scan_mode,
@@ -62,11 +64,15 @@ module nap_clkdiv (
     .gated_clk   (clk_div2)
   );
 
-  nap_clk_gate u_gate_div4 (
-    .clk         (noc_clk),
-    .enable      (div4_enable),
-    .test_enable (scan_en),
-    .gated_clk   (clk_div4)
-  );
+  if (DIV4) begin : g_div4
+    nap_clk_gate u_gate_div4 (
+      .clk         (noc_clk),
+      .enable      (div4_enable),
+      .test_enable (scan_en),
+      .gated_clk   (clk_div4)
+    );
+  end else begin : g_no_div4
+    assign clk_div4 = 1'b0;
+  end
 
 endmodule

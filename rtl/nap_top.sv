@@ -150,7 +150,9 @@ module nap_top (
   logic [1:0] slot;
   logic       rst;
 
-  nap_clkdiv u_clkdiv (
+  nap_clkdiv #(
+    .DIV4 (1'b0)
+  ) u_clkdiv (
     .noc_clk   (noc_clk),
     .rst_in    (top_rst),
     .scan_mode (scan_mode),

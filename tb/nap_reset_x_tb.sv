@@ -62,9 +62,9 @@ module nap_reset_x_tb;
   wire [4:0]      logic_rst;
   wire [4:0]      divider_rst;
   wire [4:0]      clk_div2;
-  wire [4:0]      clk_div4;
+  wire [3:0]      clk_div4;     // the top divider has no clk_div4 gate
   wire [4:0]      div2_enable;
-  wire [4:0]      div4_enable;
+  wire [3:0]      div4_enable;
   wire            reg_rst;
 
   assign phase[0] = ~{dut.u_port0.\u_clkdiv.phase[2]$_SDFF_PP0_ .QN,
@@ -101,11 +101,10 @@ module nap_reset_x_tb;
   assign clk_div2[3] = dut.u_port3.\u_clkdiv.u_gate_div2.u_icg .GCLK;
   assign clk_div2[4] = dut.\u_clkdiv.u_gate_div2.u_icg .GCLK;
 
-  assign clk_div4[0] = dut.u_port0.\u_clkdiv.u_gate_div4.u_icg .GCLK;
-  assign clk_div4[1] = dut.u_port1.\u_clkdiv.u_gate_div4.u_icg .GCLK;
-  assign clk_div4[2] = dut.u_port2.\u_clkdiv.u_gate_div4.u_icg .GCLK;
-  assign clk_div4[3] = dut.u_port3.\u_clkdiv.u_gate_div4.u_icg .GCLK;
-  assign clk_div4[4] = dut.\u_clkdiv.u_gate_div4.u_icg .GCLK;
+  assign clk_div4[0] = dut.u_port0.\u_clkdiv.g_div4.u_gate_div4.u_icg .GCLK;
+  assign clk_div4[1] = dut.u_port1.\u_clkdiv.g_div4.u_gate_div4.u_icg .GCLK;
+  assign clk_div4[2] = dut.u_port2.\u_clkdiv.g_div4.u_gate_div4.u_icg .GCLK;
+  assign clk_div4[3] = dut.u_port3.\u_clkdiv.g_div4.u_gate_div4.u_icg .GCLK;
 
   assign div2_enable[0] = dut.u_port0.\u_clkdiv.u_gate_div2.u_icg .ENA;
   assign div2_enable[1] = dut.u_port1.\u_clkdiv.u_gate_div2.u_icg .ENA;
@@ -113,11 +112,10 @@ module nap_reset_x_tb;
   assign div2_enable[3] = dut.u_port3.\u_clkdiv.u_gate_div2.u_icg .ENA;
   assign div2_enable[4] = dut.\u_clkdiv.u_gate_div2.u_icg .ENA;
 
-  assign div4_enable[0] = dut.u_port0.\u_clkdiv.u_gate_div4.u_icg .ENA;
-  assign div4_enable[1] = dut.u_port1.\u_clkdiv.u_gate_div4.u_icg .ENA;
-  assign div4_enable[2] = dut.u_port2.\u_clkdiv.u_gate_div4.u_icg .ENA;
-  assign div4_enable[3] = dut.u_port3.\u_clkdiv.u_gate_div4.u_icg .ENA;
-  assign div4_enable[4] = dut.\u_clkdiv.u_gate_div4.u_icg .ENA;
+  assign div4_enable[0] = dut.u_port0.\u_clkdiv.g_div4.u_gate_div4.u_icg .ENA;
+  assign div4_enable[1] = dut.u_port1.\u_clkdiv.g_div4.u_gate_div4.u_icg .ENA;
+  assign div4_enable[2] = dut.u_port2.\u_clkdiv.g_div4.u_gate_div4.u_icg .ENA;
+  assign div4_enable[3] = dut.u_port3.\u_clkdiv.g_div4.u_gate_div4.u_icg .ENA;
 
   assign reg_rst = dut.\u_rst_ctl.u_cfg_sync.q$_DFF_P_ .QN;
 
@@ -226,7 +224,7 @@ module nap_reset_x_tb;
   int  credit_first [4];
   int  credit_count [4][4];
   int  div2_edges [5];
-  int  div4_edges [5];
+  int  div4_edges [4];
   int  unknown_sideband;
   int  macro_unknown [20];
   int  macro_first [20];
@@ -303,6 +301,8 @@ module nap_reset_x_tb;
   // Edge counts of the divided clocks, to show that each one runs
   for (genvar d = 0; d < 5; d++) begin : g_edges
     always @(posedge clk_div2[d]) div2_edges[d]++;
+  end
+  for (genvar d = 0; d < 4; d++) begin : g_div4_edges
     always @(posedge clk_div4[d]) div4_edges[d]++;
   end
 
@@ -443,15 +443,15 @@ module nap_reset_x_tb;
     // Divided clocks pass the edge after a cycle with their enable high. The
     // enables are held high one cycle behind the divider reset.
     if (div2_enable !== {5{top[0] | divider_rst_prev[4]}} ||
-        div4_enable !== {5{(top[1:0] == 2'd3) | divider_rst_prev[4]}}) begin
+        div4_enable !== {4{(top[1:0] == 2'd3) | divider_rst_prev[4]}}) begin
       fail($sformatf("clock gate enables of the five dividers %b and %b at phase %0d", div2_enable, div4_enable, top));
     end
     if (!unknown(phase_prev[4]) && divider_rst_prev2[4] === 1'b0) begin
       if (clk_div2 !== {5{phase_prev[4][0]}}) begin
         fail($sformatf("clk_div2 of the five dividers %b after phase %0d", clk_div2, phase_prev[4]));
       end
-      if (clk_div4 !== {5{phase_prev[4][1:0] == 2'd3}}) begin
-        fail($sformatf("clk_div4 of the five dividers %b after phase %0d", clk_div4, phase_prev[4]));
+      if (clk_div4 !== {4{phase_prev[4][1:0] == 2'd3}}) begin
+        fail($sformatf("clk_div4 of the four partition dividers %b after phase %0d", clk_div4, phase_prev[4]));
       end
     end
 
@@ -506,7 +506,7 @@ module nap_reset_x_tb;
     for (int d = 0; d < 5; d++) begin
       $display("reset_sim: divider %s: %s, %s, %0d clk_div2 and %0d clk_div4 edges",
                divider_name[d], when("rst_in fell", release_cycle[d]), when("rst fell", logic_release_cycle[d]),
-               div2_edges[d], div4_edges[d]);
+               div2_edges[d], d < 4 ? div4_edges[d] : 0);
     end
     $display("reset_sim: %s", when("register-side reset released", reg_release_cycle));
     $display("reset_sim: phases at the end: port0 %0d, port1 %0d, port2 %0d, port3 %0d, top %0d",
