@@ -82,14 +82,17 @@ proc leaf_input {inst} {
   return [$inst findITerm A]
 }
 
+# The target is either a quantile of the leaf means (a number below 1) or
+# a time in ps. After each round the design is legalised and the wires
+# estimated again by the given command.
 set leaf_pad_count 0
-proc pad_leaves {clocks buffer step quantile tolerance corner prefix} {
+proc pad_leaves {clocks buffer step target_spec tolerance corner prefix {estimate place_estimate}} {
   set block [ord::get_db_block]
   for {set round 0} {$round < 3} {incr round} {
     set leaves [leaf_means $corner $clocks]
     set sorted [lsort -real [lmap {key leaf} $leaves {lindex $leaf 0}]]
     if {$round == 0} {
-      set target [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+      set target [expr {$target_spec < 1 ? [leaf_quantile $sorted $target_spec] : $target_spec}]
     }
     set added 0
     dict for {key leaf} $leaves {
@@ -115,8 +118,26 @@ proc pad_leaves {clocks buffer step quantile tolerance corner prefix} {
     if {!$added} {
       break
     }
-    detailed_placement
-    estimate_parasitics -placement
+    $estimate
   }
+}
+
+proc leaf_quantile {sorted quantile} {
+  return [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+}
+
+proc place_estimate {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# After global route the new buffers are legalised and routed
+# incrementally. The caller opens the incremental route before the first
+# round and closes it after the last.
+proc route_estimate {} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
 }
 

@@ -3,100 +3,170 @@ source $::env(ASAP7_DIR)/liberty_suppressions.tcl
 set build $::env(STAGE_BUILD)
 
 # ECO ON THE ROUTED DATABASE
-# The last misses are mended on the routed database in sessions of one
-# corner and one mode each: slew at the slow corner, then hold at the fast
-# and the slow corner in each mode. Each session routes its changes
-# globally, and the route session routes them in detail.
+# The routed database is extracted once. Sessions of one corner and one mode
+# each then list the endpoints whose hold slack on those parasitics is under
+# the margin, and a last session puts delay cells in front of exactly those
+# endpoints and routes the change in the same session. With nothing listed
+# the database passes through unchanged.
 set step $::env(ECO_STEP)
 set corner [expr {[info exists ::env(ECO_CORNER)] ? $::env(ECO_CORNER) : "slow"}]
-set sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : $::env(STAGE_SDC)}]
+set libs [dict create slow $::env(STAGE_SLOW_LIBS) fast $::env(STAGE_FAST_LIBS)]
+if {[info exists ::env(STAGE_TYPICAL_LIBS)]} {
+  dict set libs typical $::env(STAGE_TYPICAL_LIBS)
+}
 define_corners $corner
-foreach lib [expr {$corner eq "fast" ? $::env(STAGE_FAST_LIBS) : $::env(STAGE_SLOW_LIBS)}] {
+foreach lib [dict get $libs $corner] {
   read_liberty -corner $corner $lib
 }
 read_db $::env(STAGE_IN)
 source $::env(ASAP7_DIR)/setRC.tcl
-set_dont_use $::env(ASAP7_DONT_USE)
-set_routing_layers -signal M2-$::env(TOP_LAYER) -clock [expr {[info exists ::env(CLOCK_LAYERS)] ? $::env(CLOCK_LAYERS) : "M4-$::env(TOP_LAYER)"}]
+set block [ord::get_db_block]
+set spef $build/9_eco.spef
+set margin $::env(ECO_HOLD_MARGIN)
 
-if {$step eq "route"} {
-  detailed_route -output_drc $build/9_eco.drc.rpt -droute_end_iter 64 -verbose 1
-  check_antennas -report_file $build/9_eco.antenna.rpt
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(ASAP7_DIR)/rcx_patterns.rules
+  write_spef $spef
+  exit
+}
+
+# TIMING ON EXTRACTED WIRES
+# The constraints are read after the SPEF, so that the port budgets start from
+# the extracted clock arrival. The sessions hold the test controls as sign-off
+# does in each mode.
+proc read_timing {sdc} {
+  read_spef $::spef
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+if {$step eq "find"} {
+  set sdc $::env(ECO_SDC)
+  read_timing $sdc
+  set mode [lindex [split [file rootname [file tail $sdc]] .] end]
+  set list_file $build/9_eco_find_${mode}_$corner.txt
+  set out [open $list_file.part w]
+  set count 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    puts $out [format "%s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    incr count
+  }
+  close $out
+  file rename -force $list_file.part $list_file
+  puts "ECO find $mode $corner: $count endpoints under a hold slack of $margin ps"
+  report_worst_slack -min
+  exit
+}
+
+# FIX
+# Each listed endpoint takes the largest shortfall over the corners and modes.
+# Delay cells go in front of the endpoint pin, counted at their fast-corner
+# delay so that the slow corner gets at least as much.
+set needed [dict create]
+foreach list_file [lsort [glob -nocomplain $build/9_eco_find_*.txt]] {
+  set channel [open $list_file]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line pin slack
+    set shortfall [expr {$margin - $slack}]
+    if {![dict exists $needed $pin] || [dict get $needed $pin] < $shortfall} {
+      dict set needed $pin $shortfall
+    }
+  }
+  close $channel
+}
+puts "ECO fix: [dict size $needed] endpoints to mend"
+if {![dict size $needed]} {
   write_db $::env(STAGE_OUT)
   exit
 }
 
-# EXTRACTED WIRES
-# extract_parasitics keeps its RC in the database, where the timer does not
-# look: without the SPEF read back, every net was timed with no wire and the
-# hold session counted 13,962 endpoints under its margin against sign-off's
-# 9. The constraints are read after the SPEF, so that the port budgets start
-# from the extracted clock arrival.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(ASAP7_DIR)/rcx_patterns.rules
-write_spef $build/9_eco_${step}_${corner}.spef
-read_spef $build/9_eco_${step}_${corner}.spef
-set ::clock_tree_built 1
-read_sdc $sdc
-if {$sdc eq $::env(STAGE_SDC)} {
-  foreach port $::env(STAGE_FREE_PORTS) {
-    unset_case_analysis [get_ports $port]
-  }
-}
-set_propagated_clock [all_clocks]
-
-# EDITS
-# Nets that the edits touch lose their wires, so the detailed router routes
-# them again from the new guides. New nets are timed without wires until
-# the next extraction, so slew keeps 10% in hand.
-set block [ord::get_db_block]
-set before [dict create]
+read_timing $::env(ECO_SDC)
+set delay_cell $::env(ECO_DELAY_CELL)
+set cell_delay $::env(ECO_DELAY_PS)
+set unchanged {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-# Port nets stay as routed: with a buffer on a port net the detailed router
-# lost the connection to the pin (checkConnectivity break on scan_in[5]).
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    $net setDoNotTouch 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend unchanged $inst
   }
 }
+# The legaliser is set up before the first cell goes in; the routed
+# placement is legal, so nothing moves.
+detailed_placement
 global_route -start_incremental
-if {$step eq "slew"} {
-  repair_design -slew_margin 10
-} else {
-  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set added 0
+set touched [dict create]
+dict for {pin shortfall} $needed {
+  set count [expr {int(ceil($shortfall / $cell_delay))}]
+  for {set i 0} {$i < $count} {incr i} {
+    set sta_pin [get_pins $pin]
+    set net [get_nets -of_objects $sta_pin]
+    dict set touched [get_full_name $net] 1
+    set inst [get_cells -of_objects $sta_pin]
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    insert_buffer -net [get_full_name $net] -load_pins $sta_pin -buffer_cell $delay_cell \
+      -buffer_name eco_hold_$added -net_name eco_hold_net_$added \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr added
+  }
+}
+puts "ECO fix: $added delay cells ($delay_cell) in front of [dict size $needed] endpoints"
+
+# Only the new cells move: the rest is locked around legalisation.
+foreach inst $unchanged {
+  $inst setPlacementStatus LOCKED
 }
 detailed_placement
-set touched [dict create]
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  if {[string match eco_hold_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
     }
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO $step $corner [file tail $sdc]: [dict size $touched] nets touched"
 global_route -end_incremental
 global_connect
-check_placement -verbose
+
+# DETAILED ROUTE
+# The router can stop on a pin of an untouched net that has lost its access
+# point (DRT-1231). That instance's nets then lose their wires as well and
+# the route runs again.
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock [expr {[info exists ::env(CLOCK_LAYERS)] ? $::env(CLOCK_LAYERS) : "M4-$::env(TOP_LAYER)"}]
+set route_args [list -droute_end_iter 64 -verbose 1]
+for {set attempt 0} {$attempt < 4} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/9_eco.drc.rpt {*}$route_args} message]} {
+    break
+  }
+  if {![regexp {Pin (\S+)/\S+ does not have access point} $message - inst_name]} {
+    error "ECO detailed route: $message"
+  }
+  puts "ECO route attempt $attempt stopped on $inst_name: its nets are routed again"
+  foreach iterm [[$block findInst $inst_name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+if {$attempt == 4} {
+  error "ECO detailed route did not finish in four attempts"
+}
+check_antennas -report_file $build/9_eco.antenna.rpt
 write_db $::env(STAGE_OUT)
-sta::redirect_file_begin $build/9_eco_${step}_${corner}_[file rootname [file tail $sdc]].rpt
-report_worst_slack -min
-report_worst_slack -max
-report_check_types -max_slew -max_capacitance
-sta::redirect_file_end
-puts [exec cat $build/9_eco_${step}_${corner}_[file rootname [file tail $sdc]].rpt]

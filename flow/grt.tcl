@@ -29,7 +29,7 @@ set_routing_layers -signal M2-$top_layer -clock [expr {[info exists ::env(CLOCK_
 if {$step eq "hold"} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
@@ -55,6 +55,28 @@ foreach {layers adjustment} $::env(GRT_ADJUSTMENTS) {
 global_route -congestion_iterations 50 \
   -congestion_report_file $build/grt.congestion.rpt
 estimate_parasitics -global_routing
+
+# CLOCK LEAVES ON ROUTED WIRES
+# At the top the early leaves are padded again, now on the global route's
+# wires, to the partition registers' arrival: the latest partition clock pin
+# plus the partition's own mean insertion.
+if {[info exists ::env(GRT_PAD_CLOCKS)]} {
+  source flow/clock_balance.tcl
+  set pin_arrival 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "nap_port"} {
+      set pin_arrival [expr {max($pin_arrival, [get_property [get_pins [$inst getName]/noc_clk] arrival_max_rise])}]
+    }
+  }
+  set clock_target [expr {$pin_arrival + $::env(PORT_LATENCY_PS)}]
+  puts [format "clock leaf target %.1f ps" $clock_target]
+  # The legaliser is set up before the first buffer goes in.
+  detailed_placement
+  global_route -start_incremental
+  pad_leaves $::env(GRT_PAD_CLOCKS) BUFx4_ASAP7_75t_SL 20.6 $clock_target 6.0 slow grt_pad route_estimate
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 
 # REPAIR ON ROUTES
 repair_design

@@ -8,7 +8,7 @@ create_generated_clock -name clk_div2 -source [get_ports noc_clk] -edges {1 2 5}
 # clk_div4 is the second divider gate's pulse while phase[1:0] is 3, defined
 # on its cell output for the same reason.
 create_generated_clock -name clk_div4 -source [get_ports noc_clk] -edges {1 2 9} \
-  [get_pins u_clkdiv.u_gate_div4.u_icg/GCLK]
+  [get_pins u_clkdiv.g_div4.u_gate_div4.u_icg/GCLK]
 
 set_clock_uncertainty -setup 30 [get_clocks noc_clk]
 set_clock_uncertainty -setup 60 [get_clocks clk_div2]
@@ -29,6 +29,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The top drives the clock pin from a trunk buffer
+set_driving_cell -lib_cell BUFx24_ASAP7_75t_SL -pin Y [get_ports noc_clk]
 set_load 4 [all_outputs]
 
 # PORT BUDGETS

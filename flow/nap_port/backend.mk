@@ -7,9 +7,14 @@ cts-nap_port: $(PORT_BUILD)/6_cts.odb
 grt-nap_port: $(PORT_BUILD)/7_grt.odb
 
 port_corners = ASAP7_FAST_LIBS="$(ASAP7_FAST_LIBS)"
+# Hold margin at global route: extracted hold slack of the endpoints that
+# global route left under 20 ps came out up to 4.8 ps worse (99th
+# percentile, doc/plan.rst), and the partition loses about 5 ps more in flat
+# timing. The ECO stage mends the rest of the tail.
+GRT_HOLD_MARGIN = 10
 port_stage = STAGE_BUILD=$(PORT_BUILD) STAGE_SDC=$(PORT_SDC) STAGE_SLOW_LIBS="$(ASAP7_SLOW_LIBS)" \
   STAGE_FAST_LIBS="$(ASAP7_FAST_LIBS)" STAGE_CLOCKS="noc_clk clk_div2 clk_div4" TOP_LAYER=M6 CLOCK_LAYERS=M4-M6 \
-  GRT_ADJUSTMENTS="M2 0.5 M3 0.35 M4-M6 0.25" STAGE_FREE_PORTS="scan_en scan_mode"
+  GRT_ADJUSTMENTS="M2 0.5 M3 0.35 M4-M6 0.25" STAGE_FREE_PORTS="scan_en scan_mode" GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN)
 
 $(PORT_BUILD)/5_1_stitch.odb: $(PORT_BUILD)/5_place.odb flow/nap_port/stitch.tcl flow/scan_stitch.tcl $(PORT_STAGE_TCL)
 	$(call port_openroad,flow/nap_port/stitch.tcl,stitch)
@@ -30,27 +35,37 @@ route-nap_port: $(PORT_BUILD)/6_final.odb
 gds-nap_port: $(PORT_BUILD)/6_final.gds
 
 $(PORT_BUILD)/8_route.odb: $(PORT_BUILD)/7_grt.odb flow/route.tcl $(PORT_SDC) $(PORT_STAGE_TCL)
-	$(call port_openroad,flow/route.tcl,route,$(port_stage) STAGE_IN=$<)
+	$(call port_openroad,flow/route.tcl,route,$(port_stage) NUM_CORES=$(ROUTE_THREADS) STAGE_IN=$<)
 
 # ECO
-# Slew at SS, then hold at FF and SS in each mode on the extracted routed
-# database, then detailed route of the changes. Not in the chain to GDS: its
-# detailed route failed on the routed partition (runs/port_route_2.rst).
+# Hold on the extracted routed database: one extraction, then one session for
+# each corner and mode listing the endpoints under the margin, side by side,
+# then delay cells in front of those endpoints, routed in the same session.
+# It runs on every build, and passes the database through when nothing is
+# listed.
 .PHONY: eco-nap_port
-eco-nap_port: $(PORT_BUILD)/8_3_eco_route.odb
+eco-nap_port: $(PORT_BUILD)/8_3_eco.odb
 
-port_eco = $(call port_openroad,flow/eco.tcl,eco_$(1),$(port_stage) ECO_STEP=$(2) ECO_CORNER=$(3) ECO_SDC=$(4) \
-  ECO_HOLD_MARGIN=5 STAGE_IN=$(PORT_BUILD)/$(5) STAGE_OUT=$(PORT_BUILD)/$(6))
+ECO_HOLD_MARGIN = 5
+ECO_DELAY_CELL = HB2xp67_ASAP7_75t_R
+ECO_DELAY_PS = 15
+eco_settings = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_DELAY_PS=$(ECO_DELAY_PS) \
+  STAGE_TYPICAL_LIBS="$(call asap7_libs,TT)"
+port_eco_find = $(port_env) $(port_stage) $(eco_settings) NUM_CORES=2 ECO_STEP=find ECO_CORNER=$(1) ECO_SDC=$(3) \
+  STAGE_IN=$< $(TIMED) -o $(PORT_BUILD)/eco_find_$(2)_$(1).time $(OPENROAD) flow/eco.tcl \
+  > $(PORT_BUILD)/eco_find_$(2)_$(1).log 2>&1 &
 
-$(PORT_BUILD)/8_3_eco_route.odb: $(PORT_BUILD)/8_route.odb flow/eco.tcl $(PORT_SDC) $(PORT_SHIFT_SDC) $(PORT_STAGE_TCL)
-	$(call port_eco,slew,slew,slow,$(PORT_SDC),8_route.odb,8_1_eco.odb)
-	$(call port_eco,hold_fast_func,hold,fast,$(PORT_SDC),8_1_eco.odb,8_2_eco.odb)
-	$(call port_eco,hold_slow_func,hold,slow,$(PORT_SDC),8_2_eco.odb,8_2_eco.odb)
-	$(call port_eco,hold_fast_shift,hold,fast,$(PORT_SHIFT_SDC),8_2_eco.odb,8_2_eco.odb)
-	$(call port_eco,hold_slow_shift,hold,slow,$(PORT_SHIFT_SDC),8_2_eco.odb,8_2_eco.odb)
-	$(call port_eco,route,route,slow,$(PORT_SDC),8_2_eco.odb,8_3_eco_route.odb)
+$(PORT_BUILD)/8_3_eco.odb: $(PORT_BUILD)/8_route.odb flow/eco.tcl $(PORT_SDC) $(PORT_SHIFT_SDC) $(PORT_STAGE_TCL)
+	rm -f $(PORT_BUILD)/9_eco_find_*.txt
+	$(call port_openroad,flow/eco.tcl,eco_extract,$(port_stage) $(eco_settings) ECO_STEP=extract STAGE_IN=$<)
+	$(foreach corner,slow typical fast,$(call port_eco_find,$(corner),func,$(PORT_SDC)) \
+	  $(call port_eco_find,$(corner),shift,$(PORT_SHIFT_SDC))) wait
+	test $$(ls $(PORT_BUILD)/9_eco_find_*.txt | wc -l) -eq 6 || { grep -h -E 'Error|ECO find' $(PORT_BUILD)/eco_find_*.log; exit 1; }
+	grep -h 'ECO find' $(PORT_BUILD)/eco_find_*.log
+	$(call port_openroad,flow/eco.tcl,eco_fix,$(port_stage) $(eco_settings) NUM_CORES=$(ROUTE_THREADS) \
+	  ECO_STEP=fix ECO_CORNER=fast ECO_SDC=$(PORT_SDC) STAGE_IN=$< STAGE_OUT=$@)
 
-$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/8_route.odb flow/final.tcl $(PORT_SDC) $(PORT_STAGE_TCL)
+$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/8_3_eco.odb flow/final.tcl $(PORT_SDC) $(PORT_STAGE_TCL)
 	$(call port_openroad,flow/final.tcl,final,$(port_stage) STAGE_IN=$<)
 
 $(PORT_BUILD)/6_final.spef $(PORT_BUILD)/6_final.v: $(PORT_BUILD)/6_final.odb

@@ -74,7 +74,7 @@ if {$step eq "hold"} {
 # The divider gates and the three datapath gates stand in a row beside the
 # clock pin, fixed there, so that the three trees start from one point. They
 # are upsized, since each drives the top of a tree rather than a few flops.
-set divider_gates {u_clkdiv.u_gate_div2.u_icg u_clkdiv.u_gate_div4.u_icg}
+set divider_gates {u_clkdiv.u_gate_div2.u_icg u_clkdiv.g_div4.u_gate_div4.u_icg}
 set root_gates [concat $divider_gates {u_gate_noc.u_icg u_gate_div2.u_icg u_gate_div4.u_icg}]
 set root_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set clock_pin [[$block findBTerm noc_clk] getBBox]
@@ -89,8 +89,26 @@ foreach name $root_gates {
   $inst setPlacementStatus PLACED
   incr offset 3000
 }
+
+# ROOT BUFFER
+# One buffer beside the pin takes every load of the pin net, so that net stays
+# a few microns long and the divider gates never see the top's driver and
+# its wire (65.9 ps of slew at SS at the gate without it).
+set pin_net [[$block findBTerm noc_clk] getNet]
+set root_net [odb::dbNet_create $block clock_root_net]
+$root_net setSigType CLOCK
+foreach iterm [$pin_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] clock_root]
+[$root_buffer findITerm A] connect $pin_net
+[$root_buffer findITerm Y] connect $root_net
+$root_buffer setLocation $root_x [expr {$root_y + 1080}]
+$root_buffer setPlacementStatus PLACED
+global_connect
 detailed_placement
-foreach name $root_gates {
+foreach name [concat $root_gates clock_root] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 estimate_parasitics -placement
@@ -100,8 +118,8 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets -distance_between_buffers 60
 
 # ROOT BALANCE
-# The divider gates hang on the pin net, level with the root of noc_clk.
-set port_net [[$block findBTerm noc_clk] getNet]
+# The divider gates hang on the root buffer's net, level with the root of noc_clk.
+set port_net [$block findNet clock_root_net]
 source $::env(FLOW_DIR)/../divider_root.tcl
 hang_divider_gates $divider_gates $port_net
 
@@ -119,7 +137,7 @@ proc mean_latency {clocks} {
 }
 
 # Each clock's mean insertion is brought to the latest of the three by
-# buffers at its root: on the pin net for noc_clk, behind the divider gate for
+# buffers at its root: on the root buffer's net for noc_clk, behind the divider gate for
 # a divided clock.
 proc root_loads {net skip} {
   set loads {}
