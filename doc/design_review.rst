@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work began,
 each fault with a case worked through it. A second review of the plan
 followed (rows N1 to N5), and a third reviewed the changes that the first
 routed pass called for (rows C1 to C5), with the fault found in the reset
-sequence while the interface was written (row C6). The table keeps each failing case, its severity,
-the fix and the test or run that covers it. Bench runs are named by their
+sequence while the interface was written (row C6). A fourth reviewed the
+top's new clock distribution and fabric port timing (rows C7 to C11). The
+table keeps each failing case, its severity, the fix and the test or run
+that covers it. Bench runs are named by their
 plusargs (``test=...``), and open items are in ``signoff/pending`` and the README.
 
 .. list-table::
@@ -211,3 +213,55 @@ plusargs (``test=...``), and open items are in ``signoff/pending`` and the READM
        in reset. The counters still leave reset on one edge.
      - ``test=reset_noc`` (a long reset with the fabric offering beats:
        ``s_tready`` low and no beat taken); ``make reset-sim``
+   * - C7
+     - The register side's shift branch, taken from the clk_div2 spine at the
+       latest stage whose arrival plus an assumed 60 ps of branch reaches
+       the target, lands late: about 295 um from the band centre the branch
+       needs five BUFx12 hops (about 165 ps), so even the divider gate's
+       output puts the register side near 616 ps, and the delay-cell count
+       goes negative without an error.
+     - high
+     - The branch is laid first, its delay measured, and then hung on the
+       latest stage of the balance chain ahead of the divider gate (or of
+       the spine) that still meets the target. A negative delay-cell count
+       stops the stage.
+     - tree stage log (``shift branch:`` line); ``make check-targets-nap_top``
+       in shift; sign-off ``slack`` hold/shift
+   * - C8
+     - The spine's centre drives two unbuffered arms of about 153 um, the
+       same geometry that gave 234.7 ps of slew at ``trunk_west/A`` in
+       ``top_route_3``, against 60 ps.
+     - high
+     - A repeater at the middle of every arm, of the spine and of the
+       partition trunk alike.
+     - ``make check-targets-nap_top`` (clock slew at every tree pin)
+   * - C9
+     - The lockup latches' climb compared the falling-edge arrival, which
+       includes half a period (about 1,000 ps on noc_clk, 5,000 ps on
+       cfg_clk), with the 575 ps limit, so every latch climbed to the top
+       of its tree and came out far early, after the leaves were padded.
+     - medium
+     - The climb compares each latch's opening-edge latency (arrival less
+       the edge's time), runs before leaf padding, and stops the stage if a
+       latch still misses.
+     - tree stage log (``lockup`` lines); ``make check-targets-nap_top``
+       insertion and skew
+   * - C10
+     - Timed on noc_clk, the fabric ports take its 30 ps setup uncertainty
+       where the registers behind them (clk_div4) take 120 ps, so the top
+       would accept 90 ps of wiring that the partition's budget never had.
+     - medium
+     - The top's fabric delays are 2,090 ps, the 2.0 ns budget plus those
+       90 ps, with the reason in the SDC.
+     - sign-off ``slack`` setup/func/SS on the fabric ports; flat timing
+   * - C11
+     - The fabric budgets count from the top's noc_clk registers, balanced
+       to the partition registers at SS. Their path has more cell delay and
+       less wire than the trunk and partition tree, so at FF the reference
+       comes about 30 ps early, and a fabric input that the partition closed
+       with a few ps of hold reads about -13 ps at the top.
+     - low
+     - No change to the structure. The top's hold repair and ECO at FF add
+       delay on such inputs, and flat timing at FF checks the real paths.
+     - sign-off ``slack`` hold/func/FF; ``make flat-timing`` at FF
+

@@ -65,6 +65,11 @@ proc is_sync {flop} {
         || [lindex $flop 1] in $::avoided_branches}
 }
 
+# Branches whose flops may not end a chain are walked first, so that the
+# last pass, which comes back to the port, ends on a flop that may.
+set branch_order [concat [lmap branch $root_nets {expr {$branch in $avoided_branches ? $branch : [continue]}}] \
+  [lmap branch $root_nets {expr {$branch in $avoided_branches ? [continue] : $branch}}]]
+
 set report [open $::env(SCAN_REPORT) w]
 set lockups 0
 for {set k 0} {$k < $chain_count} {incr k} {
@@ -76,7 +81,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
   # must end by its port, a last pass that would end at the far side goes
   # out on every other flop and comes back on the rest.
   set passes {}
-  foreach branch $root_nets {
+  foreach branch $branch_order {
     set members [lsearch -all -inline -index 1 -exact $stripe $branch]
     if {[llength $members]} {
       lappend passes [lsort -integer -index $along $members]

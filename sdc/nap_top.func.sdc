@@ -1,18 +1,15 @@
 # CLOCKS
 create_clock -name noc_clk -period 1000 [get_ports noc_clk]
 
-# The top divider's gates pass one noc_clk pulse in two and in four cycles.
+# The top divider's gate passes one noc_clk pulse in two.
 create_generated_clock -name clk_div2 -source [get_ports noc_clk] -edges {1 2 5} \
     [get_pins u_clkdiv.u_gate_div2.u_icg/GCLK]
-create_generated_clock -name clk_div4 -source [get_ports noc_clk] -edges {1 2 9} \
-    [get_pins u_clkdiv.u_gate_div4.u_icg/GCLK]
 
 # Reaches the register side through u_reg_clk_mux while scan_mode is low.
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 30 [get_clocks noc_clk]
 set_clock_uncertainty -setup 60 [get_clocks clk_div2]
-set_clock_uncertainty -setup 120 [get_clocks clk_div4]
 set_clock_uncertainty -setup 300 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 10 [all_clocks]
 
@@ -57,53 +54,30 @@ set_output_delay {*}$noc_outside -max 400 [get_ports div4_sync]
 set_output_delay {*}$noc_outside -min 0 [get_ports div4_sync]
 
 # FABRIC PORTS
-# The fabric ports end on clk_div4 registers inside the partitions, which
-# their view times from its noc_clk pin. The top's clk_div4 stands in for
-# them: its source latency is the partitions' clock pin arrival plus their
-# own mean insertion to those registers, written with each corner's view, so
-# that the budgets count from the registers' mean arrival as they do in the
-# partition. Before the tree the clock is ideal at both levels.
+# The registers behind these ports are the partitions' clk_div4 registers,
+# noc_clk passed by each partition's divider gate once in four cycles. The
+# fabric takes that phase from div4_sync. The ports are timed on noc_clk,
+# counted from the mean arrival of the top's noc_clk registers, which the
+# tree balances to the partition registers.
+# The registers take clk_div4's setup uncertainty of 120 ps, 90 ps more than
+# noc_clk's, so the 2.0 ns budgets grow by those 90 ps.
 set fab_in [get_ports -filter "direction == input" fab*]
 set fab_out [get_ports -filter "direction == output" fab*]
-# The corner is the one of the partition view that the session has loaded;
-# flat timing loads none and times the registers themselves.
-set port_view [get_libs -quiet nap_port_*]
-if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength $port_view]} {
-  if {[llength $port_view] != 1} {
-    error "the fabric budgets need one partition view a session, found [llength $port_view]"
-  }
-  set view_dir [expr {[info exists ::env(TOP_VIEWS)] ? $::env(TOP_VIEWS) : "build/nap_top/views"}]
-  source $view_dir/[get_name $port_view].latency
-  set_propagated_clock [get_clocks noc_clk]
-  set pin_early 0.0
-  set pin_late 0.0
-  set port_pins [get_pins u_port*/noc_clk]
-  foreach pin $port_pins {
-    set pin_early [expr {$pin_early + [get_property $pin arrival_min_rise]}]
-    set pin_late [expr {$pin_late + [get_property $pin arrival_max_rise]}]
-  }
-  set count [llength $port_pins]
-  set_clock_latency -source -early [expr {$pin_early / $count + [dict get $nap_port_fabric_insertion early]}] \
-    [get_clocks clk_div4]
-  set_clock_latency -source -late [expr {$pin_late / $count + [dict get $nap_port_fabric_insertion late]}] \
-    [get_clocks clk_div4]
-}
-set div4_outside [at_mean_arrival clk_div4]
-set_input_delay {*}$div4_outside -max 2000 $fab_in
-set_input_delay {*}$div4_outside -min 0 $fab_in
-set_output_delay {*}$div4_outside -max 2000 $fab_out
-set_output_delay {*}$div4_outside -min 0 $fab_out
+set_input_delay {*}$noc_outside -max 2090 $fab_in
+set_input_delay {*}$noc_outside -min 0 $fab_in
+set_output_delay {*}$noc_outside -max 2090 $fab_out
+set_output_delay {*}$noc_outside -min 0 $fab_out
 
-# The partition registers behind these ports are clk_div4 registers: noc_clk
-# passed by the divider gate once in four cycles, on the edges of the top's
-# clk_div4, since all five dividers leave reset on one edge. Seen from the
-# noc_clk pin, setup would be checked at the next noc_clk edge; these move
-# the checks back to the clk_div4 edges on which the registers capture and
-# launch.
-set_multicycle_path -setup -end 4 -from [get_clocks clk_div4] -through $fab_in -to [get_clocks noc_clk]
-set_multicycle_path -hold -end 3 -from [get_clocks clk_div4] -through $fab_in -to [get_clocks noc_clk]
-set_multicycle_path -setup -start 4 -from [get_clocks noc_clk] -through $fab_out -to [get_clocks clk_div4]
-set_multicycle_path -hold -start 3 -from [get_clocks noc_clk] -through $fab_out -to [get_clocks clk_div4]
+# A fabric register captures and launches only on the noc_clk edge that ends
+# a cycle with div4_sync high, as tb/nap_fabric_phase.sv asserts for every
+# partition, after the reset that puts all five dividers in phase. A transfer
+# so has four noc_clk cycles, and hold is checked on its launch edge. The
+# inputs need this only where a partition view captures them on its noc_clk
+# pin; timed flat, they end on clk_div4 registers, four cycles away already.
+set_multicycle_path -setup -end 4 -from $fab_in -to [get_clocks noc_clk]
+set_multicycle_path -hold -end 3 -from $fab_in -to [get_clocks noc_clk]
+set_multicycle_path -setup -end 4 -to $fab_out
+set_multicycle_path -hold -end 3 -to $fab_out
 
 # REGISTER PORT
 set cfg_outside [at_mean_arrival cfg_clk]

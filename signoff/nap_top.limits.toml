@@ -30,6 +30,7 @@ name = "clk_div4"
 modes = ["func"]
 period_ns = 4.0
 uncertainty_ns = [0.01, 0.12]
+optional = true
 
 [[timing.clock]]
 name = "cfg_clk"

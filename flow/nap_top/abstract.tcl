@@ -49,7 +49,7 @@ set early 0.0
 set late 0.0
 set count 0
 dict for {pin corners} [dict get [::clock_arrival::latencies] noc_clk] {
-  if {![behind_gate [sta::sta_to_db_pin [get_pins $pin]] u_clkdiv.u_gate_div4.u_icg]} {
+  if {![behind_gate [sta::sta_to_db_pin [get_pins $pin]] u_clkdiv.g_div4.u_gate_div4.u_icg]} {
     continue
   }
   set early [expr {$early + [get_property [get_pins $pin] arrival_min_rise]}]

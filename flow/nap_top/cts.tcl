@@ -73,34 +73,105 @@ foreach inst [$block getInsts] {
 }
 
 # TOP DIVIDER
-# Its gates stand at the centre of the band, below the clock pin.
+# Its gate stands at the centre of the band, below the clock pin.
 set clock_pin [[$block findBTerm noc_clk] getBBox]
 set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
 set core [$block getCoreArea]
 set band_y [expr {[$core yMax] - 30000}]
-set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
-set offset -1500
-foreach name {u_clkdiv.u_gate_div2.u_icg u_clkdiv.u_gate_div4.u_icg} {
-  set inst [$block findInst $name]
-  $inst swapMaster $gate_master
-  $inst setLocation [expr {$pin_x + $offset}] $band_y
-  $inst setPlacementStatus PLACED
-  incr offset 3000
-}
+set div2_gate [$block findInst u_clkdiv.u_gate_div2.u_icg]
+$div2_gate swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
+$div2_gate setLocation $pin_x $band_y
+$div2_gate setPlacementStatus PLACED
 detailed_placement
-foreach name {u_clkdiv.u_gate_div2.u_icg u_clkdiv.u_gate_div4.u_icg} {
-  [$block findInst $name] setPlacementStatus FIRM
+$div2_gate setPlacementStatus FIRM
+
+# CLK_DIV2 SPINE
+# The band's clk_div2 registers are grouped by the partition column they
+# stand over, and each group gets a tap buffer at its centroid. An H feeds
+# the taps: the divider gate drives the spine centre, which drives one
+# buffer between taps 0 and 1 and one between taps 2 and 3. Every register
+# so sees the same stages, and the tree builder builds one subtree a tap.
+set div2_net [[$div2_gate findITerm GCLK] getNet]
+set column_x {}
+for {set p 0} {$p < 4} {incr p} {
+  set box [[$block findInst u_port$p] getBBox]
+  lappend column_x [expr {([$box xMin] + [$box xMax]) / 2}]
 }
+set groups [dict create]
+foreach iterm [$div2_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest 0
+  for {set p 1} {$p < 4} {incr p} {
+    if {abs($x - [lindex $column_x $p]) < abs($x - [lindex $column_x $nearest])} {
+      set nearest $p
+    }
+  }
+  dict lappend groups $nearest [list $iterm $x $y]
+}
+set spine_master [$db findMaster BUFx24_ASAP7_75t_SL]
+set tap_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+proc spine_buffer {name master x y input} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_out]
+  [$inst findITerm Y] connect $output
+  $output setSigType CLOCK
+  return $output
+}
+set tap_nets {}
+set tap_x {}
+set tap_y {}
+for {set p 0} {$p < 4} {incr p} {
+  if {![dict exists $groups $p]} {
+    error "no clk_div2 register over partition $p"
+  }
+  set members [dict get $groups $p]
+  lappend tap_x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+  lappend tap_y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+  puts [format "clk_div2 group %d: %d registers, tap at %.1f %.1f um" $p [llength $members] \
+    [expr {[lindex $tap_x end] / 1000.0}] [expr {[lindex $tap_y end] / 1000.0}]]
+}
+set spine_y [expr {[tcl::mathop::+ {*}$tap_y] / 4}]
+set west_x [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}]
+set east_x [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2}]
+# The arms from the centre run about 150 um, so each has a repeater at its
+# middle: unbuffered, such a wire gave 234.7 ps of slew at the far buffer.
+set spine_centre_x [expr {($west_x + $east_x) / 2}]
+set centre_net [spine_buffer spine_centre $spine_master $spine_centre_x $spine_y $div2_net]
+set half_nets {}
+foreach side {west east} arm_x [list $west_x $east_x] {
+  set middle [spine_buffer spine_${side}_middle $spine_master [expr {($spine_centre_x + $arm_x) / 2}] $spine_y $centre_net]
+  lappend half_nets [spine_buffer spine_$side $spine_master $arm_x $spine_y $middle]
+}
+for {set p 0} {$p < 4} {incr p} {
+  set net [spine_buffer clk_div2_tap_$p $tap_master [lindex $tap_x $p] [lindex $tap_y $p] [lindex $half_nets [expr {$p / 2}]]]
+  foreach member [dict get $groups $p] {
+    set iterm [lindex $member 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend tap_nets [$net getName]
+}
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # CLOCK TREES OF THE TOP
-# No non-default rule on the clock nets: with the double spacing the global
-# router kept dropping the rule net by net and restarting its iterations.
+# Trees only below the taps, on the pin net (the top's noc_clk registers)
+# and behind the register clock multiplexer. No non-default rule on the
+# clock nets: with the double spacing the global router kept dropping the
+# rule net by net and restarting its iterations.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -clk_nets [concat $tap_nets [$port_net getName] reg_clk]
 
 # DIVIDER ON THE PIN NET
-set divider_gates {u_clkdiv.u_gate_div2.u_icg u_clkdiv.u_gate_div4.u_icg}
+set divider_gates {u_clkdiv.u_gate_div2.u_icg}
 source flow/divider_root.tcl
 hang_divider_gates $divider_gates $port_net
 
@@ -177,12 +248,14 @@ set west_x [expr {($x0 + $x1) / 2}]
 set east_x [expr {($x2 + $x3) / 2}]
 set centre_x [expr {($west_x + $east_x) / 2}]
 
-# Each buffer costs about 33 ps at SS and 150 um of M6 or M7 about 25, so
-# the branches out to the pairs have no buffer in the middle.
+# The arms out to the pairs run about 150 um and get a repeater at their
+# middle, as on the spine.
 set head [trunk_buffer trunk_head $pin_x [expr {[$clock_pin yMin] - 3000}] $port_net]
 set centre [trunk_buffer trunk_centre $centre_x $row_y $head]
-set west [trunk_buffer trunk_west $west_x $row_y $centre]
-set east [trunk_buffer trunk_east $east_x $row_y $centre]
+set west [trunk_buffer trunk_west $west_x $row_y \
+  [trunk_buffer trunk_west_middle [expr {($centre_x + $west_x) / 2}] $row_y $centre]]
+set east [trunk_buffer trunk_east $east_x $row_y \
+  [trunk_buffer trunk_east_middle [expr {($centre_x + $east_x) / 2}] $row_y $centre]]
 foreach entry $pin_x_list side {west west east east} {
   [lindex $entry 0] connect [set $side]
 }
@@ -192,21 +265,14 @@ set_propagated_clock [all_clocks]
 
 # BALANCE
 # Registers of a partition are clocked the partition's own mean insertion
-# after its pin (PORT_LATENCY_PS, from the partition's final report). The
-# top's trees are delayed to meet them in two steps. Buffers on the pin net
-# ahead of the divider gates and the noc_clk tree delay both until the
-# clk_div2 registers meet the partitions; buffers behind the tap of the
-# divider gates then delay the noc_clk tree alone. The gates so stay close in
-# time to the phase counter that enables them.
-proc mean_latency {clock} {
-  set sum 0.0
-  set count 0
-  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
-    set sum [expr {$sum + [lindex [dict values $corners] 0]}]
-    incr count
-  }
-  return [expr {1e12 * $sum / $count}]
-}
+# after its pin (PORT_LATENCY_PS, from the partition's final report), and
+# the top's trees are brought to meet them in two steps. Buffers on the pin
+# net ahead of the divider gate and the noc_clk tree delay both until the
+# late clk_div2 leaves (99.5th percentile) meet the partitions; buffers
+# behind the divider gate's tap then delay the noc_clk tree alone. The gate
+# so stays close in time to the phase counter that enables it. Early leaves
+# are padded up to the same time after that.
+source flow/clock_balance.tcl
 proc pin_arrival {} {
   set worst 0.0
   foreach entry $::pin_x_list {
@@ -216,6 +282,10 @@ proc pin_arrival {} {
     set worst [expr {max($worst, $arrival)}]
   }
   return $worst
+}
+proc late_leaves {clock} {
+  set leaves [leaf_means slow $clock]
+  return [leaf_quantile [lsort -real [lmap {key leaf} $leaves {lindex $leaf 0}]] 0.995]
 }
 proc delay_loads {net skip} {
   set loads {}
@@ -233,10 +303,10 @@ set delay_count 0
 foreach clock {clk_div2 noc_clk} {
   for {set round 0} {$round < 4} {incr round} {
     set target [expr {[pin_arrival] + $port_latency}]
-    set mean [mean_latency $clock]
-    puts [format "balance %s round %d: partition registers %.1f, top registers %.1f ps" \
-      $clock $round $target $mean]
-    set add [expr {int(floor(($target - $mean) / $delay_step + 0.3))}]
+    set late [late_leaves $clock]
+    puts [format "balance %s round %d: partition registers %.1f, late top leaves %.1f ps" \
+      $clock $round $target $late]
+    set add [expr {int(floor(($target - $late) / $delay_step + 0.3))}]
     if {$add <= 0} {
       break
     }
@@ -244,7 +314,7 @@ foreach clock {clk_div2 noc_clk} {
       set net $port_net
       set skip trunk_head
     } else {
-      set net [[[$block findInst u_clkdiv.u_gate_div2.u_icg] findITerm CLK] getNet]
+      set net [[$div2_gate findITerm CLK] getNet]
       set skip $divider_gates
     }
     for {set i 0} {$i < $add} {incr i} {
@@ -259,19 +329,72 @@ foreach clock {clk_div2 noc_clk} {
 detailed_placement
 estimate_parasitics -placement
 
+# LOCKUP LATCHES
+# A lockup latch opens on the falling edge, which reaches the end of its
+# branch later than the rising edge. Each latch on noc_clk or clk_div2
+# climbs its branch one tree buffer at a time, before the leaves are padded,
+# until its opening edge arrives 20 ps inside its clock's insertion limit.
+# An earlier latch only adds hold margin on the chain.
+proc latch_insertion {inst} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta_pin $inst CLK] vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  set found {}
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex $edge] {
+    lappend found $clock [expr {1e12 * [tcl::mathfunc::max {*}[dict values $corners]]}]
+  }
+  return $found
+}
+# A latch may also open no later than 20 ps after the partition registers,
+# so that it stays within the skew of the flops around it.
+set clock_target [expr {[pin_arrival] + $port_latency}]
+set insertion_limit [dict create noc_clk [expr {min(595.0 - 20.0, $clock_target + 20.0)}] \
+  clk_div2 [expr {min(714.0 - 20.0, $clock_target + 20.0)}]]
+foreach inst [$block getInsts] {
+  if {![string match DLL* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set latch_clock [$inst findITerm CLK]
+  set moves 0
+  while {1} {
+    set over 0
+    dict for {clock insertion} [latch_insertion $inst] {
+      if {[dict exists $insertion_limit $clock] && $insertion > [dict get $insertion_limit $clock]} {
+        set over 1
+      }
+    }
+    set driver [[$latch_clock getNet] getFirstOutput]
+    if {!$over || $driver eq "NULL" || ![regexp {^(clkbuf_|leaf_pad_)} [[$driver getInst] getName]]} {
+      break
+    }
+    $latch_clock disconnect
+    $latch_clock connect [[[$driver getInst] findITerm A] getNet]
+    incr moves
+    estimate_parasitics -placement
+  }
+  puts "lockup [$inst getName]: opening edge [latch_insertion $inst] ps after $moves moves"
+  if {$over} {
+    error "lockup latch [$inst getName] opens later than its insertion limit"
+  }
+}
+
 # LEAF PADDING
-# As in the partition, early leaves of the top's own trees are delayed to a
-# common target. cfg_clk is asynchronous to the rest and is left alone.
-source flow/clock_balance.tcl
-pad_leaves {noc_clk clk_div2} BUFx4_ASAP7_75t_SL 20.6 0.995 6.0 slow leaf_pad
+# Early leaves of the top's own trees are delayed to the partition
+# registers' arrival. cfg_clk is asynchronous to the rest and is left alone.
+# The global route stage pads again on its own wire estimates.
+set clock_target [expr {[pin_arrival] + $port_latency}]
+pad_leaves {noc_clk clk_div2} BUFx4_ASAP7_75t_SL 20.6 $clock_target 6.0 slow leaf_pad
 
 # SHIFT BRANCH OF THE REGISTER SIDE
 # In shift mode the register side takes noc_clk through its clock
-# multiplexer, apart from the trees that were delayed to the partitions. Delay cells on the multiplexer's
-# noc_clk input, which functional mode does not use, bring the register side
-# to the mean of the top's noc_clk registers in shift too.
+# multiplexer. That input is a branch of the clk_div2 spine, whose gate
+# passes every noc_clk edge in scan mode, taken at the latest spine stage
+# that still reaches the register side in time. A buffer at that stage
+# drives the branch, with a repeater every 60 um to the multiplexer, and
+# delay cells there bring the register side to the partition registers.
+# Functional mode blocks the input at the select gate.
 set mux [[[$block findNet reg_clk] getFirstOutput] getInst]
-set shift_pin ""
+set clock_input ""
 foreach iterm [$mux getITerms] {
   if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
     continue
@@ -288,37 +411,78 @@ foreach iterm [$mux getITerms] {
     }
   }
 }
-if {$shift_pin eq ""} {
+if {$clock_input eq ""} {
   error "no noc_clk input found on the register clock multiplexer [$mux getName]"
 }
-# The tree builder hangs the select gate on a late leaf of the noc_clk tree,
-# so it is taken back to the pin net by a buffer of its own beside the pin,
-# which keeps the long wire to the register side off the trunk's input.
-set tap_master [$db findMaster BUFx4_ASAP7_75t_SL]
-set tap [odb::dbInst_create $block $tap_master shift_tap]
-$tap setLocation [expr {$pin_x - 2000}] [expr {[$clock_pin yMin] - 3000}]
-$tap setPlacementStatus PLACED
-[$tap findITerm A] connect $port_net
-set tap_net [odb::dbNet_create $block shift_tap_net]
-$tap_net setSigType CLOCK
-[$tap findITerm Y] connect $tap_net
-$clock_input disconnect
-$clock_input connect $tap_net
-detailed_placement
-estimate_parasitics -placement
-set noc_pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] noc_clk]
-set noc_mean [expr {1e12 * [tcl::mathop::+ {*}[lmap {pin corners} $noc_pins {lindex [dict values $corners] 0}]] / [dict size $noc_pins]}]
 set cfg_pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] cfg_clk]
 set cfg_mean [expr {1e12 * [tcl::mathop::+ {*}[lmap {pin corners} $cfg_pins {lindex [dict values $corners] 0}]] / [dict size $cfg_pins]}]
 set mux_output [[[$block findNet reg_clk] getFirstOutput] getMTerm]
 set behind_mux [expr {$cfg_mean - [get_property [sta_pin $mux [$mux_output getName]] arrival_max_rise]}]
-# Functional mode blocks noc_clk at the select gate, so its arrival is taken
-# at the gate's input, with about 35 ps for the gate and the multiplexer.
-set shift_arrival [expr {[get_property [sta_pin [$clock_input getInst] [[$clock_input getMTerm] getName]] arrival_max_rise] + 35.0}]
-set shift_count [expr {int(floor(($noc_mean - $shift_arrival - $behind_mux) / 20.6 + 0.5))}]
-puts [format "shift branch: noc_clk registers %.1f ps, multiplexer input %.1f ps, register side %.1f ps behind the multiplexer, %d delay cells" \
-  $noc_mean $shift_arrival $behind_mux $shift_count]
+# The branch is laid from the clock pin net first, to measure its delay.
+# It is then hung on the latest stage of the balance chain ahead of the
+# divider gate, or of the spine, from which it still reaches the register
+# side by the target, and delay cells at the multiplexer make up the rest.
+# The select gate and the multiplexer take about 35 ps.
+proc select_arrival {} {
+  return [expr {[get_property [sta_pin [$::clock_input getInst] [[$::clock_input getMTerm] getName]] arrival_max_rise] + 35.0}]
+}
 lassign [$mux getLocation] mux_x mux_y
+set branch_master [$db findMaster BUFx12_ASAP7_75t_SL]
+set length [expr {abs($pin_x - $mux_x) + abs($band_y - $mux_y)}]
+set hops [expr {max(1, int(ceil($length / 60000.0)))}]
+set net $port_net
+for {set i 0} {$i < $hops} {incr i} {
+  set fraction [expr {double($i) / $hops}]
+  set net [spine_buffer shift_branch_$i $branch_master [expr {$pin_x + $fraction * ($mux_x - $pin_x)}] \
+    [expr {$band_y + $fraction * ($mux_y - $band_y)}] $net]
+}
+$clock_input disconnect
+$clock_input connect $net
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set branch_input [[$block findInst shift_branch_0] findITerm A]
+set branch_delay [expr {[select_arrival] - [get_property [sta_pin [$branch_input getInst] A] arrival_max_rise]}]
+# The balance chain, followed from the pin net (insert_buffer appends a
+# number to each buffer's name)
+set stages [list $port_net]
+set net $port_net
+while {$net ne ""} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match clk_div2_delay_* [[$iterm getInst] getName]]} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+      lappend stages $next
+    }
+  }
+  set net $next
+}
+foreach name {u_clkdiv.u_gate_div2.u_icg spine_centre spine_west_middle spine_west} {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend stages [$iterm getNet]
+    }
+  }
+}
+set stage $port_net
+foreach net $stages {
+  set driver [$net getFirstOutput]
+  set arrival [expr {$driver eq "NULL" ? 0.0 : [get_property [sta_pin [$driver getInst] [[$driver getMTerm] getName]] arrival_max_rise]}]
+  if {$arrival + $branch_delay + $behind_mux <= $clock_target} {
+    set stage $net
+  }
+}
+$branch_input disconnect
+$branch_input connect $stage
+estimate_parasitics -placement
+set shift_arrival [select_arrival]
+set shift_count [expr {int(floor(($clock_target - $shift_arrival - $behind_mux) / 20.6 + 0.5))}]
+puts [format "shift branch: %d buffers from %s (branch %.1f ps), select gate input %.1f ps, register side %.1f ps behind the multiplexer, target %.1f ps, %d delay cells" \
+  $hops [$stage getName] $branch_delay $shift_arrival $behind_mux $clock_target $shift_count]
+if {$shift_count < 0} {
+  error "the register side's shift branch arrives after the target"
+}
 for {set i 0} {$i < $shift_count} {incr i} {
   insert_buffer -net [[$shift_pin getNet] getName] -load_pins [sta_pin $mux [[$shift_pin getMTerm] getName]] \
     -buffer_cell BUFx4_ASAP7_75t_SL -buffer_name shift_delay_$i -net_name shift_delay_${i}_net \
@@ -354,7 +518,7 @@ foreach clock {noc_clk clk_div2 cfg_clk} {
   puts $report [format "%-9s top registers %5d  min %6.1f  max %6.1f ps" $clock [llength $times] \
     [lindex $times 0] [lindex $times end]]
 }
-foreach clock {noc_clk clk_div2 clk_div4 cfg_clk} {
+foreach clock {noc_clk clk_div2 cfg_clk} {
   set worst [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 1]
   set slack [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
   puts $report "setup slow $clock WNS $slack ps"

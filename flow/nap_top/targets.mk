@@ -115,7 +115,7 @@ top_stage = STAGE_BUILD=$(TOP_BUILD) STAGE_SDC=sdc/nap_top.func.sdc \
   STAGE_SLOW_LIBS="$(ASAP7_SLOW_LIBS) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/nap_port_slow.lib" \
   STAGE_FAST_LIBS="$(ASAP7_FAST_LIBS) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/nap_port_fast.lib" \
   STAGE_CLOCKS="noc_clk clk_div2 cfg_clk" TOP_LAYER=M7 CLOCK_LAYERS=M6-M7 ASAP7_DIR=$(ASAP7_DIR) \
-  GRT_ADJUSTMENTS="M2 0.4 M3 0.3 M4-M7 0.1" STAGE_FREE_PORTS=scan_en \
+  GRT_ADJUSTMENTS="M2 0.4 M3 0.3 M4-M7 0.1" STAGE_FREE_PORTS=scan_en GRT_HOLD_MARGIN=10 \
   ASAP7_DONT_USE="$(ASAP7_DONT_USE)" NUM_CORES=$(NUM_CORES)
 port_latency = $$(awk '$$1 == "noc_clk" { print $$7 }' $(NAP_PORT_FINAL).latency)
 
@@ -132,8 +132,9 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_1_stitch.odb $(TOP_FLOW)/cts.tcl flow/clo
 	$(TOP_ENV) $(TOP_FAST_ENV) TOP_IN=$(TOP_BUILD)/5_1_tree.odb TOP_OUT=$@ CTS_STEP=hold \
 	  $(TOP_TIMED) $(TOP_BUILD)/cts_hold.time $(TOP_OPENROAD) -log $(TOP_BUILD)/5_cts.hold.log $(TOP_FLOW)/cts.tcl
 
-$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/5_cts.odb flow/grt.tcl sdc/nap_top.func.sdc
-	$(top_stage) GRT_STEP=route STAGE_IN=$< STAGE_OUT=$(TOP_BUILD)/7_1_grt.odb \
+$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/5_cts.odb flow/grt.tcl flow/clock_balance.tcl sdc/nap_top.func.sdc
+	$(top_stage) GRT_STEP=route GRT_PAD_CLOCKS="noc_clk clk_div2" PORT_LATENCY_PS=$(port_latency) \
+	  STAGE_IN=$< STAGE_OUT=$(TOP_BUILD)/7_1_grt.odb \
 	  $(TOP_TIMED) $(TOP_BUILD)/grt.time $(TOP_OPENROAD) -log $(TOP_BUILD)/7_grt.log flow/grt.tcl
 	$(top_stage) GRT_STEP=hold GRT_HOLD_CORNER=fast STAGE_IN=$(TOP_BUILD)/7_1_grt.odb STAGE_OUT=$(TOP_BUILD)/7_2_grt.odb \
 	  $(TOP_TIMED) $(TOP_BUILD)/grt_hold_fast.time $(TOP_OPENROAD) -log $(TOP_BUILD)/7_grt.hold_fast.log flow/grt.tcl
@@ -141,25 +142,33 @@ $(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/5_cts.odb flow/grt.tcl sdc/nap_top.func.sdc
 	  $(TOP_TIMED) $(TOP_BUILD)/grt_hold_slow.time $(TOP_OPENROAD) -log $(TOP_BUILD)/7_grt.hold_slow.log flow/grt.tcl
 
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb flow/route.tcl sdc/nap_top.func.sdc
-	$(top_stage) STAGE_IN=$< $(TOP_TIMED) $(TOP_BUILD)/route.time $(TOP_OPENROAD) -log $(TOP_BUILD)/route.log flow/route.tcl
+	$(top_stage) NUM_CORES=$(ROUTE_THREADS) STAGE_IN=$< $(TOP_TIMED) $(TOP_BUILD)/route.time $(TOP_OPENROAD) -log $(TOP_BUILD)/route.log flow/route.tcl
 
+# ECO
+# As in the partition: one extraction, the hold lists of each corner and
+# mode side by side, then delay cells routed in one session.
 .PHONY: eco-nap_top
-eco-nap_top: $(TOP_BUILD)/8_3_eco_route.odb
+eco-nap_top: $(TOP_BUILD)/8_3_eco.odb
 
-# $(1) session, $(2) step, $(3) corner, $(4) SDC, $(5) input, $(6) output
-top_eco = $(top_stage) ECO_STEP=$(2) ECO_CORNER=$(3) ECO_SDC=$(4) ECO_HOLD_MARGIN=5 \
-  STAGE_IN=$(TOP_BUILD)/$(5) STAGE_OUT=$(TOP_BUILD)/$(6) \
-  $(TOP_TIMED) $(TOP_BUILD)/eco_$(1).time $(TOP_OPENROAD) -log $(TOP_BUILD)/eco_$(1).log flow/eco.tcl
+top_eco_settings = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_DELAY_PS=$(ECO_DELAY_PS) \
+  STAGE_TYPICAL_LIBS="$(call asap7_libs,TT) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/nap_port_typical.lib"
+top_eco_find = $(top_stage) $(top_eco_settings) NUM_CORES=2 ECO_STEP=find ECO_CORNER=$(1) ECO_SDC=$(3) STAGE_IN=$< \
+  $(TOP_TIMED) $(TOP_BUILD)/eco_find_$(2)_$(1).time $(TOP_OPENROAD) -log $(TOP_BUILD)/eco_find_$(2)_$(1).log flow/eco.tcl \
+  > /dev/null 2>&1 &
 
-$(TOP_BUILD)/8_3_eco_route.odb: $(TOP_BUILD)/8_route.odb flow/eco.tcl sdc/nap_top.func.sdc sdc/nap_top.shift.sdc
-	$(call top_eco,slew,slew,slow,sdc/nap_top.func.sdc,8_route.odb,8_1_eco.odb)
-	$(call top_eco,hold_fast_func,hold,fast,sdc/nap_top.func.sdc,8_1_eco.odb,8_2_eco.odb)
-	$(call top_eco,hold_slow_func,hold,slow,sdc/nap_top.func.sdc,8_2_eco.odb,8_2_eco.odb)
-	$(call top_eco,hold_fast_shift,hold,fast,sdc/nap_top.shift.sdc,8_2_eco.odb,8_2_eco.odb)
-	$(call top_eco,hold_slow_shift,hold,slow,sdc/nap_top.shift.sdc,8_2_eco.odb,8_2_eco.odb)
-	$(call top_eco,route,route,slow,sdc/nap_top.func.sdc,8_2_eco.odb,8_3_eco_route.odb)
+$(TOP_BUILD)/8_3_eco.odb: $(TOP_BUILD)/8_route.odb flow/eco.tcl sdc/nap_top.func.sdc sdc/nap_top.shift.sdc
+	rm -f $(TOP_BUILD)/9_eco_find_*.txt
+	$(top_stage) $(top_eco_settings) ECO_STEP=extract STAGE_IN=$< \
+	  $(TOP_TIMED) $(TOP_BUILD)/eco_extract.time $(TOP_OPENROAD) -log $(TOP_BUILD)/eco_extract.log flow/eco.tcl
+	$(foreach corner,slow typical fast,$(call top_eco_find,$(corner),func,sdc/nap_top.func.sdc) \
+	  $(call top_eco_find,$(corner),shift,sdc/nap_top.shift.sdc)) wait
+	test $$(ls $(TOP_BUILD)/9_eco_find_*.txt | wc -l) -eq 6 || { grep -h -E 'Error|ECO find' $(TOP_BUILD)/eco_find_*.log; exit 1; }
+	grep -h 'ECO find' $(TOP_BUILD)/eco_find_*.log
+	$(top_stage) $(top_eco_settings) NUM_CORES=$(ROUTE_THREADS) ECO_STEP=fix ECO_CORNER=fast \
+	  ECO_SDC=sdc/nap_top.func.sdc STAGE_IN=$< STAGE_OUT=$@ \
+	  $(TOP_TIMED) $(TOP_BUILD)/eco_fix.time $(TOP_OPENROAD) -log $(TOP_BUILD)/eco_fix.log flow/eco.tcl
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/8_route.odb flow/final.tcl sdc/nap_top.func.sdc
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/8_3_eco.odb flow/final.tcl sdc/nap_top.func.sdc
 	$(top_stage) STAGE_IN=$< $(TOP_TIMED) $(TOP_BUILD)/final.time $(TOP_OPENROAD) -log $(TOP_BUILD)/final.log flow/final.tcl
 
 $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
