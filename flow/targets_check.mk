@@ -50,19 +50,33 @@ check-targets-nap_top: $(TOP_FINAL).odb $(TOP_FINAL).spef scripts/check_targets.
 	exit $$status
 
 # FLAT TIMING
-# One sta session for each corner and mode, SS first.
-flat_run = echo "flat_timing $(2) $(1) > $(TARGETS_BUILD)/flat_$(2)_$(1).log"; \
-  FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_CLOCKS="$(targets_clocks_$(2))" \
-  FLAT_LIBS="$(targets_libs_$(1))" FLAT_MACRO_LIBS="$(TARGETS_MACRO_LIBS)" \
-  FLAT_PORT_NETLIST=$(PORT_FINAL).v FLAT_TOP_NETLIST=$(TOP_FINAL).v \
-  FLAT_PORT_SPEF=$(PORT_FINAL).spef FLAT_TOP_SPEF=$(TOP_FINAL).spef FLAT_SDC=sdc/nap_top.$(2).sdc \
-  sta -no_init -no_splash -threads $(TARGETS_THREADS) -exit scripts/flat_timing.tcl \
-  > $(TARGETS_BUILD)/flat_$(2)_$(1).log 2>&1 || status=1; \
-  grep -E '^(target|FAIL)' $(TARGETS_BUILD)/flat_$(2)_$(1).log || true;
+# One sta session for each mode and corner, each a target of its own.
+# flat-timing runs them FLAT_JOBS at a time, or at make's own -j, and goes on
+# past a failing session, so that every log is written and any failure fails
+# it. A session at SS needs 5.5 GB and about ten minutes on two threads.
+FLAT_JOBS ?= 3
+flat_sessions = $(foreach corner,slow typical fast,$(foreach mode,func shift,flat-timing-$(mode)-$(corner)))
+flat_inputs = $(PORT_FINAL).v $(TOP_FINAL).v $(PORT_FINAL).spef $(TOP_FINAL).spef \
+  sdc/nap_top.func.sdc sdc/nap_top.shift.sdc scripts/flat_timing.tcl
 
-flat-timing: $(PORT_FINAL).v $(TOP_FINAL).v $(PORT_FINAL).spef $(TOP_FINAL).spef \
-    sdc/nap_top.func.sdc sdc/nap_top.shift.sdc scripts/flat_timing.tcl
+# $(1) mode, $(2) corner
+flat_run = echo "flat_timing $(1) $(2) > $(TARGETS_BUILD)/flat_$(1)_$(2).log"; \
+  status=0; \
+  FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_CLOCKS="$(targets_clocks_$(1))" \
+  FLAT_LIBS="$(targets_libs_$(2))" FLAT_MACRO_LIBS="$(TARGETS_MACRO_LIBS)" \
+  FLAT_PORT_NETLIST=$(PORT_FINAL).v FLAT_TOP_NETLIST=$(TOP_FINAL).v \
+  FLAT_PORT_SPEF=$(PORT_FINAL).spef FLAT_TOP_SPEF=$(TOP_FINAL).spef FLAT_SDC=sdc/nap_top.$(1).sdc \
+  sta -no_init -no_splash -threads $(TARGETS_THREADS) -exit scripts/flat_timing.tcl \
+  > $(TARGETS_BUILD)/flat_$(1)_$(2).log 2>&1 || status=1; \
+  grep -E '^(target|FAIL)' $(TARGETS_BUILD)/flat_$(1)_$(2).log || true; \
+  exit $$status
+
+.PHONY: $(flat_sessions)
+
+flat-timing: $(flat_inputs)
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -O \
+	  $(if $(findstring jobserver,$(MAKEFLAGS)),,-j$(FLAT_JOBS)) $(flat_sessions)
+
+$(flat_sessions): flat-timing-%: $(flat_inputs)
 	@mkdir -p $(TARGETS_BUILD)
-	@status=0; \
-	$(foreach corner,slow fast,$(foreach mode,func shift,$(call flat_run,$(corner),$(mode)))) \
-	exit $$status
+	@$(call flat_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
