@@ -96,7 +96,9 @@ clocks rise at the noc_clk edge where ``phase`` wraps to an even value, and
 each clk_div2 cycle. In ``scan_mode`` both gate enables are held at 1.
 
 Every unit in every partition and at the top sees the same ``phase`` in the
-same cycle, because the five counters leave reset on the same edge.
+same cycle, because the five counters leave reset on the same edge. No
+register of the top is on clk_div4, so the top's divider has no clk_div4
+gate (parameter ``DIV4`` of ``nap_clkdiv``).
 
 ``nap_clkdiv`` also gives ``mid``, high while ``phase[0]`` is 0: a noc_clk
 register enabled by ``mid`` loads at the edge in the middle of a clk_div2
@@ -453,6 +455,38 @@ Partition port budgets
      - top register or macro (218 ps clock to output) and wires
      - 500 ps, noc_clk
 
+Fabric ports at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's timing view has no generated clocks, so at the top its
+fabric pins are timed against its ``noc_clk`` pin. The top therefore times
+the fabric ports on noc_clk, with the 2.0 ns budgets counted from the mean
+arrival of the top's own noc_clk registers, which the tree balances to the
+partition registers. The fabric registers capture and launch only on the
+noc_clk edge that ends a cycle with ``div4_sync`` high, so a transfer has
+four noc_clk cycles: multicycles of 4 for setup and 3 for hold from the
+fabric inputs and to the fabric outputs. The bench build of
+``make bench-disable-race`` asserts that edge for every partition
+(``tb/nap_fabric_phase.sv``), and ``make reset-sim`` shows all five dividers
+in phase after reset. The registers behind the ports take clk_div4's 120 ps
+of setup uncertainty, 90 ps more than noc_clk's 30 ps, so the top's port
+delays are 2,090 ps. At FF the top's noc_clk registers, whose path has more
+cell delay and less wire than the trunk and partition tree, come a few tens
+of ps ahead of the fabric registers, which the top's hold repair covers.
+
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired on the global route's wire estimates, which read
+differently from the extracted layout. We compared the two for every
+partition endpoint of ``port_route_2`` that global route left under 20 ps
+(``runs/port_hold_margin_1.rst``): the extracted slack was lower by up to
+4.8 ps at the 99th percentile at FF (4.1 ps in shift) and 13 ps at worst
+(19 ps in shift). A block also loses 4 to 6 ps of hold in flat timing. The
+global route stage therefore repairs hold to 10 ps at FF and SS, at both
+levels, and the ECO stage, working on the extracted database, puts delay
+cells in front of the few endpoints still under 5 ps in any corner or mode.
+
 IR drop
 ~~~~~~~
 
@@ -546,15 +580,16 @@ clk_div4 registers are balanced to one another. We split it as follows.
      - budget at SS
      - structure
    * - top pin to each partition clock pin
-     - 200 ps
-     - BUFx24 trunk: head, centre, one buffer per pair of partitions; clock
-       nets on M6 and M7
+     - 220 ps
+     - BUFx24 trunk: head, centre, a repeater halfway along each arm, one
+       buffer per pair of partitions; clock nets on M6 and M7
    * - partition pin to its registers
      - 340 ps mean, 380 ps latest
-     - two ICG levels at the root, BUFx16f tree, leaf padding
+     - BUFx24 root buffer, two ICG levels, BUFx16f tree, leaf padding
    * - the top's own noc_clk and clk_div2 registers
      - partition pin arrival plus the partition's mean
-     - root delay and leaf padding to that figure
+     - clk_div2 spine with one tap a partition column, root delay to that
+       figure, leaf padding at the tree and after global route
    * - margin
      - 15 ps to the latest register
      -
@@ -565,7 +600,8 @@ at their roots to its mean, so the gate delays cost insertion but not skew.
 A lockup latch opens on the falling edge, which reaches a leaf later than
 the rising edge that the flops use (about 30 ps in the partition, 70 ps on
 the top's long delayed branches), so the latches set the latest arrival of
-their branch.
+their branch. At the top each latch is moved up its branch until its
+opening edge arrives 20 ps inside its clock's limit.
 
 Partition
 ~~~~~~~~~
@@ -593,17 +629,34 @@ Top
 The top builds an H trunk of BUFx24 cells from its ``noc_clk`` pin down to
 the middle of the partition row and out to the middle of each pair of
 partitions, which drives the two clock pins of the pair, so every partition
-sees the same cells and wire lengths. The top divider's gates sit at the
-centre of the band under the pin. The top's own noc_clk and clk_div2 trees
-are delayed at their roots until their registers' mean insertion equals the
-trunk's arrival at the partition pins plus the routed partition's mean
-noc_clk insertion, which the partition's final stage writes, and their
-leaves are padded as in the partition. Each register file clock pin gets a
-leaf buffer of its own, driven from the level above the nearest clk_div2
-leaf, since as a macro sink the tree builder would clock it well ahead of
-its flops. In shift mode the register side takes noc_clk through its clock
-multiplexer from a buffer beside the pin, and a chain of delay cells on
-that input, which functional mode does not use, brings it to the same mean.
+sees the same cells and wire lengths. Each arm of about 150 um has a
+repeater at its middle. Inside the partition a BUFx24 root buffer beside
+the pin takes every load of the pin net, so the divider gates never see the
+top's driver, and the partition's SDC gives that pin the trunk's BUFx24 as
+its driving cell.
+
+The top divider's clk_div2 gate sits at the centre of the band under the
+pin and drives a spine along the band: a centre buffer, a repeater halfway
+along each arm, one buffer between the taps of partitions 0 and 1 and one
+between those of 2 and 3, and a tap at the centroid of the clk_div2
+registers over each partition column. The tree builder builds one subtree
+a tap, so every band register sees the same stages. The top's trees are
+then delayed at their roots (on the pin net ahead of the divider gate, then
+behind it for noc_clk) until their late leaves (99.5th percentile) meet the
+partition registers, at the trunk's arrival at the partition pins plus the
+routed partition's mean noc_clk insertion, which the partition's final
+stage writes. Early leaves are padded up to the same time, once on the
+placement estimate and again after global route on its wire estimate. Each
+register file clock pin gets a leaf buffer of its own, driven from the
+level above the nearest clk_div2 leaf, since as a macro sink the tree
+builder would clock it well ahead of its flops.
+
+In shift mode the register side takes noc_clk through its clock
+multiplexer. That input is a branch of BUFx12 cells, one every 60 um from
+the band centre to the multiplexer, laid first from the pin net to measure
+its delay and then hung on the latest stage of the root delay chain from
+which it still reaches the target, with BUFx4 delay cells at the
+multiplexer for the rest. Functional mode blocks it at the select gate.
 
 Scan chains
 -----------
