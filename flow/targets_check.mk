@@ -56,8 +56,13 @@ check-targets-nap_top: $(TOP_FINAL).odb $(TOP_FINAL).spef scripts/check_targets.
 # it. A session at SS needs 5.5 GB and about ten minutes on two threads.
 FLAT_JOBS ?= 3
 flat_sessions = $(foreach corner,slow typical fast,$(foreach mode,func shift,flat-timing-$(mode)-$(corner)))
-flat_inputs = $(PORT_FINAL).v $(TOP_FINAL).v $(PORT_FINAL).spef $(TOP_FINAL).spef \
+flat_inputs = $(PORT_FINAL).v $(TOP_FINAL).v $(PORT_FINAL).spef $(TOP_FINAL).spef $(TARGETS_BUILD)/boundary.spef \
   sdc/nap_top.func.sdc sdc/nap_top.shift.sdc scripts/flat_timing.tcl
+
+# The nets that cross a partition pin, joined from both SPEFs
+$(TARGETS_BUILD)/boundary.spef: $(PORT_FINAL).spef $(TOP_FINAL).spef scripts/stitch_boundary_spef.py
+	@mkdir -p $(TARGETS_BUILD)
+	python3 scripts/stitch_boundary_spef.py $(TOP_FINAL).spef $(PORT_FINAL).spef $@
 
 # $(1) mode, $(2) corner
 flat_run = echo "flat_timing $(1) $(2) > $(TARGETS_BUILD)/flat_$(1)_$(2).log"; \
@@ -65,7 +70,8 @@ flat_run = echo "flat_timing $(1) $(2) > $(TARGETS_BUILD)/flat_$(1)_$(2).log"; \
   FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_CLOCKS="$(targets_clocks_$(1))" \
   FLAT_LIBS="$(targets_libs_$(2))" FLAT_MACRO_LIBS="$(TARGETS_MACRO_LIBS)" \
   FLAT_PORT_NETLIST=$(PORT_FINAL).v FLAT_TOP_NETLIST=$(TOP_FINAL).v \
-  FLAT_PORT_SPEF=$(PORT_FINAL).spef FLAT_TOP_SPEF=$(TOP_FINAL).spef FLAT_SDC=sdc/nap_top.$(1).sdc \
+  FLAT_PORT_SPEF=$(PORT_FINAL).spef FLAT_TOP_SPEF=$(TOP_FINAL).spef FLAT_BOUNDARY_SPEF=$(TARGETS_BUILD)/boundary.spef \
+  FLAT_SDC=sdc/nap_top.$(1).sdc \
   sta -no_init -no_splash -threads $(TARGETS_THREADS) -exit scripts/flat_timing.tcl \
   > $(TARGETS_BUILD)/flat_$(1)_$(2).log 2>&1 || status=1; \
   grep -E '^(target|FAIL)' $(TARGETS_BUILD)/flat_$(1)_$(2).log || true; \

@@ -25,7 +25,7 @@ proc limit_of {name} {
 
 # INPUTS
 foreach name {FLAT_CORNER FLAT_MODE FLAT_LIBS FLAT_MACRO_LIBS FLAT_PORT_NETLIST FLAT_TOP_NETLIST
-              FLAT_PORT_SPEF FLAT_TOP_SPEF FLAT_SDC} {
+              FLAT_PORT_SPEF FLAT_TOP_SPEF FLAT_BOUNDARY_SPEF FLAT_SDC} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     puts "FAIL $name is not set"
     exit 1
@@ -36,7 +36,7 @@ set mode $::env(FLAT_MODE)
 set clocks [expr {[info exists ::env(FLAT_CLOCKS)] && [string trim $::env(FLAT_CLOCKS)] ne "" ? $::env(FLAT_CLOCKS) : "noc_clk clk_div2 clk_div4"}]
 set partitions {u_port0 u_port1 u_port2 u_port3}
 foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_MACRO_LIBS) $::env(FLAT_PORT_NETLIST) $::env(FLAT_TOP_NETLIST) \
-                $::env(FLAT_PORT_SPEF) $::env(FLAT_TOP_SPEF) $::env(FLAT_SDC)] {
+                $::env(FLAT_PORT_SPEF) $::env(FLAT_TOP_SPEF) $::env(FLAT_BOUNDARY_SPEF) $::env(FLAT_SDC)] {
   if {![file isfile $file]} {
     puts "FAIL input file '$file' does not exist"
     exit 1
@@ -123,6 +123,9 @@ read_spef $::env(FLAT_TOP_SPEF)
 foreach copy $partitions {
   read_spef -path $copy $::env(FLAT_PORT_SPEF)
 }
+# Nets that cross a partition pin are annotated by neither SPEF, so they come
+# from a third, joined by scripts/stitch_boundary_spef.py.
+read_spef $::env(FLAT_BOUNDARY_SPEF)
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
@@ -389,6 +392,7 @@ if {$mode eq "shift"} {
 }
 set_propagated_clock [all_clocks]
 read_spef $::env(FLAT_TOP_SPEF)
+read_spef $::env(FLAT_BOUNDARY_SPEF)
 
 # CONSTRAINED ENDPOINTS
 # check_setup lists every register input whose arrivals are all unclocked,
