@@ -57,17 +57,21 @@ does not measure.
 | `make synth`, `floorplan`, `place` | both levels |
 | per level | `synth-`, `floorplan-`, `pdn-`, `scan-`, `place-`, `stitch-`, `cts-`, `grt-`, `route-`, `gds-nap_port` and the same for `nap_top` |
 | `make abstract-nap_port` | the partition's hand-off views for the top: LEF and Liberty at SS, TT and FF, one corner a session, from the routed database and its SPEF |
-| `make signoff` | every level to GDS, `signoff run` on `nap_port` then `nap_top`, then the own checks below; it fails if any step fails |
+| `make signoff` | every level to GDS, ECO stages included, `signoff run` on `nap_port` beside the top's flow, then `signoff run` on `nap_top` beside the own checks below, the views and the clock reports; it fails if any step fails, and writes each step's wall time to `build/signoff_times.txt` |
 | `make reset-sim` | four-state Icarus simulation of both synthesized levels through reset |
 | `make scan-sim-nap_port`, `scan-sim-nap_top` | a pattern shifted through every scan chain of the routed netlists |
 | `make check-targets-nap_port`, `check-targets-nap_top` | insertion, skew, clock slew, SLVT share, channels and routed utilization in both modes |
-| `make flat-timing` | both routed netlists with their SPEF in one OpenSTA session per corner and mode |
+| `make flat-timing` | both routed netlists with their SPEF in one OpenSTA session per mode and corner (func and shift at SS, TT and FF), three at a time |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode) in `build/<level>/views/` with a manifest; each LEF is compared with its DEF by `scripts/check_lef_pins.tcl` |
 | `make clock-reports` | clock latency and skew reports per level, mode and corner in `build/<level>/clock/`, each with a verdict line |
-| `make eco-nap_port`, `eco-nap_top` | the ECO stage on the routed database (not in the chain to GDS, see Open) |
+| `make eco-nap_port`, `eco-nap_top` | the ECO stage on the routed database, part of the chain to GDS: hold lists of every corner and mode on the extracted wires, then delay cells in front of the listed endpoints, routed in the same session |
+| `make bench-disable-race` | the bench with two checkers bound inside the design: read latency, and the fabric registers' clock phase behind the top's fabric multicycles |
 
 Every stage saves its database under `build/<level>/`, and the next stage
-starts from it. `make views` gathers the hand-off views.
+starts from it. `make views` gathers the hand-off views. Stages run on 4
+threads and detailed routing on 8 (`ROUTE_THREADS` in the Makefile); a
+route repeats exactly only at the same count. The partition's detailed
+route is the longest serial step.
 
 ## RTL freeze and changes since
 
