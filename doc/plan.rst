@@ -632,8 +632,8 @@ partitions, which drives the two clock pins of the pair, so every partition
 sees the same cells and wire lengths. Each arm of about 150 um has a
 repeater at its middle. Inside the partition a BUFx24 root buffer beside
 the pin takes every load of the pin net, so the divider gates never see the
-top's driver, and the partition's SDC gives that pin the trunk's BUFx24 as
-its driving cell.
+driver of the pin. The partition's SDC drives every input, the clock
+included, with the specification's BUFx2.
 
 The top divider's clk_div2 gate sits at the centre of the band under the
 pin and drives a spine along the band: a centre buffer, a repeater halfway

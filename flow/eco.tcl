@@ -125,16 +125,33 @@ detailed_placement
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
+# A new cell can take the access point of a pin beside it, and the router
+# then stops on that pin (DRT-1231). The nets of every cell within 2 um of
+# a new one are therefore routed again too.
+set new_cells {}
 foreach inst [$block getInsts] {
   if {[string match eco_hold_* [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] 1
+    lappend new_cells $inst
+  }
+}
+set near 2000
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach cell $new_cells {
+    set other [$cell getBBox]
+    if {[$box xMin] <= [$other xMax] + $near && [$box xMax] >= [$other xMin] - $near
+        && [$box yMin] <= [$other yMax] + $near && [$box yMax] >= [$other yMin] - $near} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] 1
+        }
       }
+      break
     }
   }
 }
+puts "ECO fix: [dict size $touched] nets to route again"
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -151,12 +168,16 @@ global_connect
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock [expr {[info exists ::env(CLOCK_LAYERS)] ? $::env(CLOCK_LAYERS) : "M4-$::env(TOP_LAYER)"}]
 set route_args [list -droute_end_iter 64 -verbose 1]
 for {set attempt 0} {$attempt < 4} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/9_eco.drc.rpt {*}$route_args} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/9_eco.drc.rpt {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  if {![regexp {Pin (\S+)/\S+ does not have access point} $message - inst_name]} {
+  if {![regexp {Pin (\S+)/\S+ does not have access point} $route_log - inst_name]} {
     error "ECO detailed route: $message"
   }
+  set inst_name [string map {\\ ""} $inst_name]
   puts "ECO route attempt $attempt stopped on $inst_name: its nets are routed again"
   foreach iterm [[$block findInst $inst_name] getITerms] {
     set net [$iterm getNet]

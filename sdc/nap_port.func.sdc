@@ -29,8 +29,6 @@ set_case_analysis 0 [get_ports scan_en]
 
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-# The top drives the clock pin from a trunk buffer
-set_driving_cell -lib_cell BUFx24_ASAP7_75t_SL -pin Y [get_ports noc_clk]
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
