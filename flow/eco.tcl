@@ -64,7 +64,8 @@ if {$step eq "find"} {
 # FIX
 # Each listed endpoint takes the largest shortfall over the corners and modes.
 # Delay cells go in front of the endpoint pin, counted at their fast-corner
-# delay so that the slow corner gets at least as much.
+# delay so that the slow corner gets at least as much. With no slew to
+# repair and no endpoint listed, the database passes through unchanged.
 set needed [dict create]
 foreach list_file [lsort [glob -nocomplain $build/9_eco_find_*.txt]] {
   set channel [open $list_file]
@@ -81,34 +82,33 @@ foreach list_file [lsort [glob -nocomplain $build/9_eco_find_*.txt]] {
   close $channel
 }
 puts "ECO fix: [dict size $needed] endpoints to mend"
-if {![dict size $needed]} {
-  write_db $::env(STAGE_OUT)
-  exit
-}
 
+# The session runs at the slow corner, where slew is worst. Slew is repaired
+# first, with 10% in hand, since the new wires are timed without their RC.
 read_timing $::env(ECO_SDC)
-set delay_cell $::env(ECO_DELAY_CELL)
-set cell_delay $::env(ECO_DELAY_PS)
-set unchanged {}
+set before [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend unchanged $inst
-  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 # The legaliser is set up before the first cell goes in; the routed
 # placement is legal, so nothing moves.
 detailed_placement
 global_route -start_incremental
+repair_design -slew_margin 10
+
+set delay_cell $::env(ECO_DELAY_CELL)
+set cell_delay $::env(ECO_DELAY_PS)
 set added 0
-set touched [dict create]
 dict for {pin shortfall} $needed {
   set count [expr {int(ceil($shortfall / $cell_delay))}]
   for {set i 0} {$i < $count} {incr i} {
     set sta_pin [get_pins $pin]
     set net [get_nets -of_objects $sta_pin]
-    dict set touched [get_full_name $net] 1
-    set inst [get_cells -of_objects $sta_pin]
-    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    # The endpoint pin's own place: for a pin of a macro or a hardened
+    # partition, the instance's origin may lie far from it.
+    set box [[sta::sta_to_db_pin $sta_pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     insert_buffer -net [get_full_name $net] -load_pins $sta_pin -buffer_cell $delay_cell \
       -buffer_name eco_hold_$added -net_name eco_hold_net_$added \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
@@ -117,27 +117,38 @@ dict for {pin shortfall} $needed {
 }
 puts "ECO fix: $added delay cells ($delay_cell) in front of [dict size $needed] endpoints"
 
-# Only the new cells move: the rest is locked around legalisation.
-foreach inst $unchanged {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-# A new cell can take the access point of a pin beside it, and the router
-# then stops on that pin (DRT-1231). The nets of every cell within 2 um of
-# a new one are therefore routed again too.
-set new_cells {}
+# Only new and resized cells move: the rest is locked around legalisation.
+set changed {}
 foreach inst [$block getInsts] {
-  if {[string match eco_hold_* [$inst getName]]} {
-    lappend new_cells $inst
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    lappend changed $inst
   }
 }
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "ECO fix: [llength $changed] new or resized cells"
+if {![llength $changed]} {
+  global_route -end_incremental
+  write_db $::env(STAGE_OUT)
+  exit
+}
+
+# Every net of a new or resized cell is routed again. A new cell can also
+# take the access point of a pin beside it, and the router then stops on
+# that pin (DRT-1231), so the nets of every cell within 2 um of one are
+# routed again too.
+set touched [dict create]
 set near 2000
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  foreach cell $new_cells {
+  foreach cell $changed {
     set other [$cell getBBox]
     if {[$box xMin] <= [$other xMax] + $near && [$box xMax] >= [$other xMin] - $near
         && [$box yMin] <= [$other yMax] + $near && [$box yMax] >= [$other yMin] - $near} {

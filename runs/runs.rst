@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per run that decided something. The RTL was frozen at f69845a and
-changed since for the reasons the README gives (9eab1e1, 5418118). WNS and TNS are at the SS corner
+changed since for the reasons the README gives (9eab1e1, 5418118, c9517f6). WNS and TNS are at the SS corner
 with 5% derates and the setup uncertainty of the specification, with ideal
 clocks before the clock tree. Hold, overflow and DRC are not measured before
 routing. RTL commits are those of this repository.
@@ -261,6 +261,67 @@ routing. RTL commits are those of this repository.
      - not applicable
      - skew across 177.7 ps
 
+   * - ``port_hold_margin_1`` (`port_hold_margin_1.rst`_)
+     - 9eab1e1
+     - nap_port
+     - analysis of port_route_2
+     - not applicable
+     - not applicable
+     - extracted less global route: 99th percentile -4.8 ps at FF
+     - not applicable
+     - not applicable
+     - global-route hold margin 10 ps
+   * - ``views_flat_1`` (`views_flat_1.rst`_)
+     - 5418118
+     - both
+     - analysis of port_route_2 and top_route_3
+     - not applicable
+     - not applicable
+     - flat -30.1 at SS once boundary nets are read (-110.6 before)
+     - not applicable
+     - not applicable
+     - views within 4 ps of flat on 54 crossing paths
+   * - ``port_route_3`` (`port_route_3.rst`_)
+     - c9517f6
+     - nap_port
+     - GDS; ECO route stopped (DRT-1231)
+     - setup +26.0 (sign-off, SS)
+     - 0
+     - func passes; shift -6.1 at FF
+     - 0
+     - 0
+     - 75,267 cells synthesized; die 18,510 um2
+   * - ``top_route_4`` (`top_route_4.rst`_)
+     - c9517f6
+     - nap_top
+     - GDS with ECO
+     - setup -330.1 on a scan-only crossing; functional paths pass
+     - -1,083
+     - func -0.9 at FF; shift -202.9
+     - 0
+     - 0
+     - die 121,048 um2
+   * - ``flat_3`` (`flat_3.rst`_)
+     - c9517f6
+     - both
+     - flat timing, func at SS, TT, FF
+     - +38.3 / -95.7 / clk_div4 see record
+     - see record
+     - +11.5 at SS, -0.9 at FF
+     - not applicable
+     - not applicable
+     - skew across 129.1 ps
+   * - ``reset_sim_3`` (`reset_sim_3.rst`_)
+     - c9517f6
+     - both
+     - four-state reset simulation
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - pass
+
 .. _port_place_1.rst: port_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
 .. _port_cts_1.rst: port_cts_1.rst
@@ -285,3 +346,9 @@ routing. RTL commits are those of this repository.
 .. _top_route_3.rst: top_route_3.rst
 .. _reset_sim_2.rst: reset_sim_2.rst
 .. _flat_2.rst: flat_2.rst
+.. _port_hold_margin_1.rst: port_hold_margin_1.rst
+.. _views_flat_1.rst: views_flat_1.rst
+.. _port_route_3.rst: port_route_3.rst
+.. _top_route_4.rst: top_route_4.rst
+.. _flat_3.rst: flat_3.rst
+.. _reset_sim_3.rst: reset_sim_3.rst

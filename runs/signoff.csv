@@ -9,10 +9,10 @@ nap_port,core_area_um2,17925.5
 nap_port,die_area_um2,18509.8
 nap_port,excepted_endpoints,0
 nap_port,exceptions,4
-nap_port,hold_slack_ns,-0.007111
+nap_port,hold_slack_ns,-0.00614
 nap_port,period_ns,1
-nap_port,power_mw,20.6616
-nap_port,setup_slack_ns,0.049976
+nap_port,power_mw,21.2938
+nap_port,setup_slack_ns,0.02604
 nap_port,synth_cells,75267
 nap_port,timed_endpoints,67484
 nap_port,wire_length_um,479453

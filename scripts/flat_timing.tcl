@@ -144,6 +144,12 @@ if {$mode eq "func" && ![llength [get_clocks -quiet clk_div4]]} {
   create_top_generated_clock -name clk_div4 -source [get_ports noc_clk] -edges {1 2 9} $div4_pins
   set_clock_uncertainty -setup 120 [get_clocks clk_div4]
   set_clock_uncertainty -hold 10 [get_clocks clk_div4]
+  # The fabric launches its inputs on the noc_clk edge that div4_sync marks,
+  # four noc_clk cycles before the clk_div4 edge that takes them, as the
+  # top's own multicycles state for the partition views (the same proof).
+  set fabric_inputs [get_ports -filter "direction == input" fab*]
+  set_multicycle_path -setup -start 4 -from $fabric_inputs -to [get_clocks clk_div4]
+  set_multicycle_path -hold -start 3 -from $fabric_inputs -to [get_clocks clk_div4]
 }
 # OpenSTA passes no rising edge through a clock gate whose ENA or SE pin is
 # held at 1, so in shift the registers behind a gate would go untimed. The

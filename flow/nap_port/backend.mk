@@ -63,7 +63,7 @@ $(PORT_BUILD)/8_3_eco.odb: $(PORT_BUILD)/8_route.odb flow/eco.tcl $(PORT_SDC) $(
 	test $$(ls $(PORT_BUILD)/9_eco_find_*.txt | wc -l) -eq 6 || { grep -h -E 'Error|ECO find' $(PORT_BUILD)/eco_find_*.log; exit 1; }
 	grep -h 'ECO find' $(PORT_BUILD)/eco_find_*.log
 	$(call port_openroad,flow/eco.tcl,eco_fix,$(port_stage) $(eco_settings) NUM_CORES=$(ROUTE_THREADS) \
-	  ECO_STEP=fix ECO_CORNER=fast ECO_SDC=$(PORT_SDC) STAGE_IN=$< STAGE_OUT=$@)
+	  ECO_STEP=fix ECO_CORNER=slow ECO_SDC=$(PORT_SDC) STAGE_IN=$< STAGE_OUT=$@)
 
 $(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/8_3_eco.odb flow/final.tcl $(PORT_SDC) $(PORT_STAGE_TCL)
 	$(call port_openroad,flow/final.tcl,final,$(port_stage) STAGE_IN=$<)

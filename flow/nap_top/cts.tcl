@@ -113,7 +113,7 @@ foreach iterm [$div2_net getITerms] {
 }
 set spine_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set tap_master [$db findMaster BUFx16f_ASAP7_75t_SL]
-proc spine_buffer {name master x y input} {
+proc tree_buffer {name master x y input} {
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
@@ -142,14 +142,14 @@ set east_x [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2}]
 # The arms from the centre run about 150 um, so each has a repeater at its
 # middle: unbuffered, such a wire gave 234.7 ps of slew at the far buffer.
 set spine_centre_x [expr {($west_x + $east_x) / 2}]
-set centre_net [spine_buffer spine_centre $spine_master $spine_centre_x $spine_y $div2_net]
+set centre_net [tree_buffer spine_centre $spine_master $spine_centre_x $spine_y $div2_net]
 set half_nets {}
 foreach side {west east} arm_x [list $west_x $east_x] {
-  set middle [spine_buffer spine_${side}_middle $spine_master [expr {($spine_centre_x + $arm_x) / 2}] $spine_y $centre_net]
-  lappend half_nets [spine_buffer spine_$side $spine_master $arm_x $spine_y $middle]
+  set middle [tree_buffer spine_${side}_middle $spine_master [expr {($spine_centre_x + $arm_x) / 2}] $spine_y $centre_net]
+  lappend half_nets [tree_buffer spine_$side $spine_master $arm_x $spine_y $middle]
 }
 for {set p 0} {$p < 4} {incr p} {
-  set net [spine_buffer clk_div2_tap_$p $tap_master [lindex $tap_x $p] [lindex $tap_y $p] [lindex $half_nets [expr {$p / 2}]]]
+  set net [tree_buffer clk_div2_tap_$p $tap_master [lindex $tap_x $p] [lindex $tap_y $p] [lindex $half_nets [expr {$p / 2}]]]
   foreach member [dict get $groups $p] {
     set iterm [lindex $member 0]
     $iterm disconnect
@@ -223,16 +223,6 @@ dict for {macro pins} $macros {
 # middle of each pair of partitions, then to the two clock pins of the pair.
 # Every partition sees the same buffers and lengths of wire.
 set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
-proc trunk_buffer {name x y input} {
-  set inst [odb::dbInst_create [ord::get_db_block] $::trunk_master $name]
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set output [odb::dbNet_create [ord::get_db_block] ${name}_out]
-  [$inst findITerm Y] connect $output
-  $output setSigType CLOCK
-  return $output
-}
 set pin_x_list {}
 foreach pin $port_pins {
   set box [$pin getBBox]
@@ -250,12 +240,12 @@ set centre_x [expr {($west_x + $east_x) / 2}]
 
 # The arms out to the pairs run about 150 um and get a repeater at their
 # middle, as on the spine.
-set head [trunk_buffer trunk_head $pin_x [expr {[$clock_pin yMin] - 3000}] $port_net]
-set centre [trunk_buffer trunk_centre $centre_x $row_y $head]
-set west [trunk_buffer trunk_west $west_x $row_y \
-  [trunk_buffer trunk_west_middle [expr {($centre_x + $west_x) / 2}] $row_y $centre]]
-set east [trunk_buffer trunk_east $east_x $row_y \
-  [trunk_buffer trunk_east_middle [expr {($centre_x + $east_x) / 2}] $row_y $centre]]
+set head [tree_buffer trunk_head $trunk_master $pin_x [expr {[$clock_pin yMin] - 3000}] $port_net]
+set centre [tree_buffer trunk_centre $trunk_master $centre_x $row_y $head]
+set west [tree_buffer trunk_west $trunk_master $west_x $row_y \
+  [tree_buffer trunk_west_middle $trunk_master [expr {($centre_x + $west_x) / 2}] $row_y $centre]]
+set east [tree_buffer trunk_east $trunk_master $east_x $row_y \
+  [tree_buffer trunk_east_middle $trunk_master [expr {($centre_x + $east_x) / 2}] $row_y $centre]]
 foreach entry $pin_x_list side {west west east east} {
   [lindex $entry 0] connect [set $side]
 }
@@ -427,13 +417,20 @@ proc select_arrival {} {
   return [expr {[get_property [sta_pin [$::clock_input getInst] [[$::clock_input getMTerm] getName]] arrival_max_rise] + 35.0}]
 }
 lassign [$mux getLocation] mux_x mux_y
+# The placer leaves the select gate near the noc_clk logic, far from the
+# multiplexer at the register side, and its output wire then carried 300 ps
+# of slew in top_route_4. It stands beside the multiplexer instead.
+set select_gate [$clock_input getInst]
+$select_gate setLocation $mux_x $mux_y
+$select_gate setPlacementStatus PLACED
+detailed_placement
 set branch_master [$db findMaster BUFx12_ASAP7_75t_SL]
 set length [expr {abs($pin_x - $mux_x) + abs($band_y - $mux_y)}]
 set hops [expr {max(1, int(ceil($length / 60000.0)))}]
 set net $port_net
 for {set i 0} {$i < $hops} {incr i} {
   set fraction [expr {double($i) / $hops}]
-  set net [spine_buffer shift_branch_$i $branch_master [expr {$pin_x + $fraction * ($mux_x - $pin_x)}] \
+  set net [tree_buffer shift_branch_$i $branch_master [expr {$pin_x + $fraction * ($mux_x - $pin_x)}] \
     [expr {$band_y + $fraction * ($mux_y - $band_y)}] $net]
 }
 $clock_input disconnect

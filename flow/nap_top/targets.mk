@@ -164,7 +164,7 @@ $(TOP_BUILD)/8_3_eco.odb: $(TOP_BUILD)/8_route.odb flow/eco.tcl sdc/nap_top.func
 	  $(call top_eco_find,$(corner),shift,sdc/nap_top.shift.sdc)) wait
 	test $$(ls $(TOP_BUILD)/9_eco_find_*.txt | wc -l) -eq 6 || { grep -h -E 'Error|ECO find' $(TOP_BUILD)/eco_find_*.log; exit 1; }
 	grep -h 'ECO find' $(TOP_BUILD)/eco_find_*.log
-	$(top_stage) $(top_eco_settings) NUM_CORES=$(ROUTE_THREADS) ECO_STEP=fix ECO_CORNER=fast \
+	$(top_stage) $(top_eco_settings) NUM_CORES=$(ROUTE_THREADS) ECO_STEP=fix ECO_CORNER=slow \
 	  ECO_SDC=sdc/nap_top.func.sdc STAGE_IN=$< STAGE_OUT=$@ \
 	  $(TOP_TIMED) $(TOP_BUILD)/eco_fix.time $(TOP_OPENROAD) -log $(TOP_BUILD)/eco_fix.log flow/eco.tcl
 

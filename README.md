@@ -10,13 +10,17 @@ behind bit-sliced, time-slotted crossbars), the four destination tables
 (`fakeregfile_64x64`), the top divider, the reset controller and a register
 port on its own clock.
 
-![nap_top routed: four partitions on the south, buffer slices and tables in the band, 616.7 x 196.3 um (run top_route_3)](doc/images/nap_top_route.png)
+![nap_top routed: four partitions on the south, buffer slices and tables in the band, 616.7 x 196.3 um (run top_route_4)](doc/images/nap_top_route.png)
 
-The design is **not signed off**. Both levels were routed again to GDS
-after the closure changes (runs `port_route_2` and `top_route_3`, flow and
-RTL of commit 91fb165). The partition's sign-off run fails only on hold
-misses of up to 7.1 ps; the top's results are under Targets and results.
-Every miss stands in `signoff/pending` and under Open below.
+The design is **not signed off**. Both levels were routed again to GDS in
+this pass (runs `port_route_3` and `top_route_4`, RTL of c9517f6, flow and
+constraints up to 9ee6e09 as each record states). The partition's sign-off
+run fails on shift hold (up to -6.1 ps at FF on 16 endpoints) and on slew
+(22 pins up to 342 ps); the top's passes sdc, exceptions, constrained and
+crossings for the first time and fails on the register side's shift clock
+branch, a scan-only crossing, capacitance left by its ECO, and the
+partition's verdict. Every miss stands in `signoff/pending` and under Open
+below.
 
 ## Documents
 
@@ -91,101 +95,112 @@ review finding or a failing test (commits 9eab1e1 and 5418118):
   in synthesis;
 - the dividers hold their gates open in reset (review C6), so a long NoC
   reset clocks and resets every domain;
-- a bank index written without a size cast, which Yosys read as no bank.
+- a bank index written without a size cast, which Yosys read as no bank;
+- the top's divider without its clk_div4 gate, which drove nothing once the
+  fabric ports were timed on noc_clk (parameter `DIV4` of `nap_clkdiv`,
+  commit c9517f6); the partition's gate is now
+  `u_clkdiv.g_div4.u_gate_div4`.
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL and flow of commit 91fb165
-unless the run record says otherwise. Timing is at SS with 5% derates and
-the specification's uncertainty; sign-off figures are from `signoff run`.
+Figures come from the runs named: `port_route_3` and `top_route_4` on RTL
+c9517f6 with the flow and constraints their records name, `flat_3` on those
+two layouts, and earlier runs where stated. Timing is at SS with 5% derates
+and the specification's uncertainty; sign-off figures are from `signoff run`.
 
 | target | specification | result | run |
 |---|---|---|---|
-| link rate, workload | 995 flits per 1000 cycles, tx and rx | 1000 tx, 1000 rx | `port_route_2` (sign-off bench) |
+| link rate, workload | 995 flits per 1000 cycles, tx and rx | 1000 tx, 1000 rx | `port_route_3` (sign-off bench) |
 | short packets | 500 / 750 / 1000 for 1 / 2 / 3 payload flits | 500 / 750 / 1000 | `short_rate_1` |
 | read latency | at most 6 clk_div2 cycles after the bank slot | 4 on every read of the bench | bench-disable-race build |
-| coverage | 90% of lines and branches | 100% (1,324 lines, 565 branches) | `port_route_2` |
-| mutants | 85% of all, 70% of control | partition draw 27 of 30, 19 of 20; top draw passes | `port_route_2`, CI |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches (partition) | `port_route_3` |
+| mutants | 85% of all, 70% of control | partition 27 of 30, 19 of 20; top passes | `port_route_3`, `top_route_4` |
 | credit-flit share, two-way traffic | well under 1% (plan) | 1.9% (open) | `bench_1` |
-| partition setup | no negative slack | +50.0 ps at SS | `port_route_2` |
-| partition hold | no negative slack | func -3.5 / -0.4 / -5.1 ps, shift -3.5 / -6.0 / -7.1 ps at SS / TT / FF on 1 to 53 endpoints (open) | `port_route_2` |
-| partition size | 75,000 cells planned | 75,267 synthesized | `port_route_2` |
-| partition utilization | 62% as placement starts | 62.32% (core 142.8 x 125.6 um), 69% routed | `port_route_2` |
-| partition die | at most 18,600 um2 | 18,510 um2 (144.936 x 127.710 um) | `port_route_2` |
-| top die | at most 121,500 um2 | 121,048 um2 (616.680 x 196.290 um) | `top_route_3` |
-| channels | at most 10 um | 8.0 um | `top_route_3` |
-| SLVT share | at most 35% | partition 6.18%, top 9.85% | `port_route_2`, `top_route_3` |
-| insertion, partition alone | (within the top's budget of 380 ps) | 363.2 / 365.0 / 333.5 ps (noc_clk / clk_div2 / clk_div4) from its pin | `port_route_2` |
-| insertion from the top pin | 595 ps noc_clk, 714 ps divided | noc_clk 615.6 ps on the top's lockup latches, 560.7 ps mean of the top's noc_clk registers (open); clk_div2 650.7 ps | `top_route_3` |
-| skew within a partition | 80 ps | 59.2 ps over all register clock pins, 53.1 ps on the worst path | `port_route_2` |
-| skew across the hierarchy | 100 ps | top registers 104.6 ps over all clock pins, 68.5 ps on the worst path in func; 169.5 and 133.0 ps in shift (open) | `top_route_3` |
-| clock slew | 60 ps at TT (kit), built for SS | partition registers 29.6 ps at TT, 34.1 ps at SS; the partition's divider gate 65.9 ps at SS (open); top register side 123.7 ps at SS (open) | `port_route_2`, `top_route_3` |
-| static IR drop | 1.5% a level | partition 0.40% (2.8 mV) | `port_route_2` |
-| DRC, LVS, antenna | as a stock block | partition: drc and lvs pass (no LVS deck: metal traced to pins), 0 routing violations, no antenna violation; top: 0 routing violations, no antenna pin violation; sign-off drc and lvs in the top run below | `port_route_2`, `top_route_3` |
-| dividers in phase, four-state reset | shown in Icarus | pass, on the netlists of `port_route_2` and `top_route_3` | `reset_sim_2` |
-| scan shift | every chain | partition 16 of 16 (16,273 flops, 57 lockups); top 72 of 72 chains on the routed netlists (8 top chains, 3,475 flops, 13 lockups) | `port_route_2`, `top_route_3` |
-| flat timing | no negative slack | setup +63.9 ps, hold -110.6 ps on 448 top clk_div2 endpoints at SS in func; shift not measured (open) | `flat_2` |
-| sign-off | SIGNOFF PASS | partition SIGNOFF FAIL on slack only (hold, above); top SIGNOFF FAIL (below the table) | `port_route_2`, `top_route_3` |
+| partition setup | no negative slack | +26.0 ps at SS | `port_route_3` |
+| partition hold | no negative slack | func passes at SS, TT and FF (+1.3 ps at FF); shift -1.6 / -3.6 / -6.1 ps at SS / TT / FF on 2 / 3 / 16 endpoints (open) | `port_route_3` |
+| partition slew | Liberty and SDC limits | 22 pins over 320 ps, worst 342 ps at SS (open) | `port_route_3` |
+| partition size | 75,000 cells planned | 75,267 synthesized | `port_route_3` |
+| partition utilization | 62% as placement starts | 62.32% (core 142.8 x 125.6 um) | `port_route_3` |
+| partition die | at most 18,600 um2 | 18,510 um2 (144.936 x 127.710 um) | `port_route_3` |
+| top die | at most 121,500 um2 | 121,048 um2 (616.680 x 196.290 um) | `top_route_4` |
+| channels | at most 10 um | 8.0 um | `top_route_4` |
+| SLVT share | at most 35% | partition 6.41%, top 10.75% | `port_route_3`, `top_route_4` |
+| insertion, partition alone | (within the top's budget of 380 ps) | 385.2 / 376.0 / 342.4 ps (noc_clk / clk_div2 / clk_div4) from its pin | `port_route_3` |
+| insertion from the top pin | 595 ps noc_clk, 714 ps divided | top registers 576.5 / 638.4 ps (noc_clk / clk_div2); over the whole hierarchy 637.1 ps on partition noc_clk registers (open) | `top_route_4`, `flat_3` |
+| skew within a partition | 80 ps | 73.1 ps over all register clock pins, 56.3 ps on the worst path | `port_route_3` |
+| skew across the hierarchy | 100 ps | top registers 80.0 / 79.9 ps (all / worst path) in func, 303.9 / 301.7 ps in shift (open); whole hierarchy 129.1 / 113.6 ps in func (open) | `top_route_4`, `flat_3` |
+| clock slew | 60 ps at TT (kit), built for SS | partition 36.0 ps at SS; top register side 146.8 ps at SS, 142.4 ps at TT on 6 pins (open) | `port_route_3`, `top_route_4` |
+| static IR drop | 1.5% a level | partition 0.41% (VDD), 0.48% (VSS); top passes | `port_route_3`, `top_route_4` |
+| DRC, LVS, antenna | as a stock block | drc and lvs pass at both levels; 0 routing violations, no antenna violation | `port_route_3`, `top_route_4` |
+| dividers in phase, four-state reset | shown in Icarus | pass (netlists of `port_route_3` and `top_route_4`) | `reset_sim_3` |
+| scan shift | every chain | partition 16 of 16, top 72 of 72 on the routed netlists | `port_route_3`, `top_route_4` |
+| flat timing | no negative slack | hold +11.5 ps at SS, -0.9 ps at FF; setup -95.7 ps on 3 clk_div2 endpoints; shift not reported (open) | `flat_3` |
+| views against flat timing | within 10 ps on crossing paths | within 4 ps on the 54 worst crossing paths at SS and FF | `views_flat_1` |
+| sign-off | SIGNOFF PASS | partition SIGNOFF FAIL (slack, electrical); top SIGNOFF FAIL (below) | `port_route_3`, `top_route_4` |
 
-The top's sign-off run (`top_route_3`, SIGNOFF FAIL) passed lock, size,
-placement, structure, design, equiv, grid, parasitics, corners, lvs, rtl,
-bench, power (207.6 mW), coverage, routing, macros, gatesim, ir, mutants,
-drc and goals. Setup passes (+63.9 ps at SS). Open: hold (-21.1 ps at SS in
-func, -92.6 ps in shift on the register side), clock slew (119.4 ps at TT
-on 6 register-side pins), slew (448 pins, worst 1.755 ns on the register
-clock multiplexer's select gates) and levels (the partition fails on hold).
-Crossings and constrained failed only on pending rows that no longer match
-a miss (the fabric ports now have arcs, and no chain ends on the register
-side); those rows are removed. Sdc and exceptions failed on the fabric
-constraints (Open).
+The top's sign-off run (`top_route_4`) passed lock, placement, size,
+structure, design, grid, equiv, parasitics, corners, crossings, power, rtl,
+lvs, routing, coverage, macros, bench, ir, gatesim and constrained; sdc and
+exceptions failed only on pending rows that no longer match a miss (the
+fabric constraints are now accepted), and those rows are removed. Open:
+slack, electrical, clocks and levels, each in `signoff/pending`.
 
 ## Closed and open
 
-Closed in this pass: the partition outline at the specification's
-utilization and die goal, the partition's rtl proof, slew, skew and
-insertion, the fabric ports' constraints at the top through the partition
-view, the top's read crossbar timing, the disable race and the long-reset
-fault, the ECO sessions' timing (they now read their extracted wires), the
-hand-off views with their LEF check, the clock reports and the integration
-notes.
+Closed in this pass (each with its run):
+
+- The partition's divider gate slew (65.9 ps before): a root buffer at the
+  clock pin; registers 36.0 ps at SS (`port_route_3`).
+- The partition's functional hold at every corner, with the global route's
+  hold margin derived from data (`port_hold_margin_1`).
+- The views against flat timing: flat timing now reads the nets that cross
+  a partition pin, and the views carry early arcs, the trunk's clock slew
+  and derated, slew-tabled checks (`views_flat_1`); flat hold at SS went
+  from -110.6 ps to +11.5 ps.
+- The top's fabric constraints: timed on noc_clk with 4/3-cycle multicycles,
+  proved by a bench assertion (`tb/nap_fabric_phase.sv`); sign-off's sdc and
+  exceptions checks accept them. The old output multicycles had matched no
+  path only in sign-off's count, whose path search with a clock-only
+  `-from` and a `-through` found nothing once arrivals were current.
+- The top's functional clock tree: a clk_div2 spine, lockups within the
+  limit; insertion 576.5 ps (noc_clk) and skew 80.0 ps among the top's
+  registers (`top_route_4`).
+- The top divider's unused clk_div4 gate is gone (RTL).
+- The ECO stage is in the chain to GDS at both levels and routes in the
+  session that makes its edits; it routed the top clean.
+- Flat timing runs func and shift at SS, TT and FF and finds the register
+  clock multiplexer's select pins by cell function.
+- The scan chains end by their ports.
 
 Open, each with its figure and cause:
 
-- Partition hold: up to -7.1 ps at FF in shift on 53 endpoints (the scan
-  input of `u_tbl_ctl.rd_data_mid`) and -5.1 ps at FF in func on 7. Global
-  route repaired hold at both corners; the extracted layout reads a few ps
-  worse. The ECO stage mends them on the extracted database, but its
-  detailed route failed twice (a lost port pin, then 911,022 violations), so
-  it is not in the chain to GDS (`runs/port_route_2.rst`).
-- The partition's divider gate sees 65.9 ps of clock slew at SS from the
-  port's BUFx2 driving cell of the partition SDC.
-- Top insertion: the top's lockup latches on noc_clk read 615.6 ps,
-  since a latch opens on the falling edge, which arrives about 55 ps after
-  the rising edge at the end of the top's long delayed branch.
-- Top fabric constraints: the partition view times its fabric ports from
-  its noc_clk pin, and the top gives clk_div4 the partitions' pin arrival
-  plus their fabric registers' insertion as a source latency. Sign-off
-  refuses a source latency on a generated clock, measures the fabric
-  budgets 50.6 ps off against its own mean arrival, and finds no path for
-  the two output multicycles; the two input multicycles have no proof or
-  assertion yet. Flat timing times these ports on the registers themselves.
-- Top hold and slew: hold -21.1 ps at SS in func on 49 endpoints and
-  -92.6 ps in shift on the register side; the register clock multiplexer's
-  select gates see 1.755 ns of slew, because the shift tap added after the
-  tree drives their 300 um net with one BUFx4, and 6 register-side clock
-  pins read 119.4 ps at TT.
-- Top skew and clock slew: 104.6 ps over all top registers in func and
-  169.5 ps in shift (the register side's shift branch came out late), and
-  123.7 ps of slew on the register side's clock pins at SS
-  (`runs/top_route_3.rst`).
-- Flat timing: hold -110.6 ps at SS on 448 endpoints from the partitions
-  into the top's clk_div2 registers, which are clocked up to 133 ps after
-  the launching partition registers; the shift figures are not measured
-  (`runs/flat_2.rst`).
+- Partition shift hold (-6.1 ps at FF on 16 endpoints, scan input to
+  `u_tbl_ctl.tbl_rd_addr[2]`) and slew (22 pins, up to 342 ps): the ECO
+  lists and would mend them, but its detailed route on the partition
+  stopped on DRT-1231 at an untouched scan-enable pin, twice, and the final
+  stage ran on the routed database by hand (`port_route_3`).
+- The register side in shift: its clock multiplexer's noc_clk select gate
+  stood near the band centre and drove 300 um to the multiplexer, giving
+  1.65 ns of slew there, 146.8 ps at the register side's clock pins, shift
+  skew of 303.9 ps and shift hold of -203 ps. The tree stage now places the
+  gate beside the multiplexer; that change has run through the tree and
+  global route only (`top_route_4`).
+- A scan-only crossing from noc_clk lockups into the register side's scan
+  inputs misses setup by 330 ps in func, since the chains now walk the
+  register side first and nothing bounds noc_clk to cfg_clk.
+- The top's ECO left 87 pins over the capacitance limit (its slew repair
+  timed new buffers without their wires).
+- Insertion over the whole hierarchy: partition noc_clk registers reach
+  637.1 ps from the top pin, the trunk's middle repeaters having made the
+  pin arrival later than the plan's 220 ps; skew over the hierarchy 129.1 ps
+  in flat timing (`flat_3`).
+- Flat timing in shift ends without a report after the first select pin;
+  flat setup reads -95.7 ps on 3 clk_div2 endpoints that sign-off's view
+  session passes.
+- `make signoff` was not run in one piece; from the stage times it would
+  take about 4.5 hours (`top_route_4`), and release 1.0 waits for it.
 - Credit flits take 1.9% of the links in the workload, over the plan's 1%.
-- Release 1.0 has not been made: it needs one full `make signoff` from a
-  clean checkout, which takes longer than this pass allowed.
 - The register files have a typical view only (derated 10%), so every
   figure that rests on them is an estimate.
 - `scripts/clock_report.tcl` repeats the arrival and skew loops of
-  `scripts/check_targets.tcl`, a candidate for one shared file.
+  `scripts/check_targets.tcl`.
