@@ -165,8 +165,9 @@ insertion in their arcs.
      - noc_clk
      - 400 ps / 0
    * - ``fab*``
-     - clk_div4
-     - 2.0 ns / 0
+     - noc_clk, four cycles from the edge that ``div4_sync`` marks
+       (multicycles of 4 for setup and 3 for hold)
+     - 2.0 ns / 0 (2.09 ns in the SDC, for clk_div4's larger uncertainty)
    * - ``reg_*``
      - cfg_clk
      - 4.5 ns / 0
@@ -188,8 +189,8 @@ M8. Below them the top has M5 and M6 straps at 5.4 um and M1 and M2 rails,
 the M7 straps cross the partitions' own M6 power pins, and each register
 file has an M5 grid from its M4 pins.
 
-The sign-off runs read 200 mW for the top (``top_route_3``) and 19.1 mW
-for one partition (``port_route_1``). Both rest on the register files'
+The sign-off runs read 210.1 mW for the top (``top_route_4``) and 21.3 mW
+for one partition (``port_route_3``), at TT on the bench's workload. Both rest on the register files'
 assumed power (3 mW per buffer macro, 1.5 mW per table macro).
 
 The static IR-drop limit is 3% a rail. The specification splits all of it
@@ -230,11 +231,12 @@ Clocks
 
 ``noc_clk`` (1.0 GHz) comes from the NoC spine to the pin at the centre of
 the north edge. An H trunk of BUFx24 cells takes it to the four partition
-pins with equal cells and wire, and each partition and the top make
-``clk_div2`` and ``clk_div4`` from it with clock gates. ``cfg_clk``
-(100 MHz) is asynchronous to it and enters on the west edge. The chip
-treats the ``noc_clk`` pin as one sink, with the insertion that the Liberty
-views give.
+pins with equal cells and wire, and each partition makes ``clk_div2`` and
+``clk_div4`` from it with clock gates; the top makes ``clk_div2`` and drives
+the band's registers through a spine with one tap a partition column.
+``cfg_clk`` (100 MHz) is asynchronous to it and enters on the west edge. The
+chip treats the ``noc_clk`` pin as one sink, with the insertion that the
+Liberty views give.
 
 .. list-table::
    :header-rows: 1
@@ -245,25 +247,30 @@ views give.
      - run
    * - noc_clk, top pin to the top's registers
      - 595 ps
-     - 615.6 ps latest (lockup latches), 560.7 ps mean
-     - ``top_route_3``
+     - 576.5 ps latest
+     - ``top_route_4``
    * - clk_div2, top pin to the top's registers
      - 714 ps
-     - 650.7 ps latest
-     - ``top_route_3``
+     - 638.4 ps latest
+     - ``top_route_4``
+   * - noc_clk, top pin to every register of the hierarchy
+     - 595 ps
+     - 637.1 ps latest (partitions 0 and 1)
+     - ``flat_3``
    * - clk_div4, top pin to every register
      - 714 ps
-     - 515.1 ps latest
-     - ``flat_2``
+     - 575.9 ps latest
+     - ``flat_3``
    * - noc_clk / clk_div2 / clk_div4, partition pin to its registers
      -
-     - 456.0 / 464.1 / 401.7 ps latest
-     - ``port_route_1``
+     - 385.2 / 376.0 / 342.4 ps latest
+     - ``port_route_3``
 
-The top's noc_clk and clk_div2 figures miss their targets, because its
-trees were balanced at the placement estimate and came out about 90 ps
-behind the partitions after routing (README, Open). The chip should expect the measured figures
-in this delivery and plan its spine for the targets.
+The partitions' noc_clk registers miss the insertion target over the whole
+hierarchy, because the trunk's west arm came out about 30 ps slower than the
+east one and the trunk as a whole later than planned (README, Open). The
+chip should expect the measured figures in this delivery and plan its spine
+for the targets.
 
 Divider phase and ``div4_sync``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
