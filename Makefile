@@ -4,6 +4,7 @@ SHELL = /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 include flow/common.mk
+include flow/kit_libs.mk
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # Detailed routing, the longest serial step, runs on more threads than the

@@ -33,13 +33,15 @@ if {$step eq "extract"} {
 
 # TIMING ON EXTRACTED WIRES
 # The constraints are read after the SPEF, so that the port budgets start from
-# the extracted clock arrival. The sessions hold the test controls as sign-off
-# does in each mode.
+# the extracted clock arrival, and the SPEF is read again after them, as
+# sign-off does. The sessions hold the test controls as sign-off does in each
+# mode.
 proc read_timing {sdc} {
   read_spef $::spef
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
+  read_spef $::spef
 }
 
 if {$step eq "find"} {
@@ -188,9 +190,16 @@ for {set attempt 0} {$attempt < 4} {incr attempt} {
   if {![regexp {Pin (\S+)/\S+ does not have access point} $route_log - inst_name]} {
     error "ECO detailed route: $message"
   }
-  set inst_name [string map {\\ ""} $inst_name]
-  puts "ECO route attempt $attempt stopped on $inst_name: its nets are routed again"
-  foreach iterm [[$block findInst $inst_name] getITerms] {
+  # The router prints the database name, whose brackets may be escaped.
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "ECO detailed route stopped on $inst_name, which the database does not hold"
+  }
+  puts "ECO route attempt $attempt stopped on [$inst getName]: its nets are routed again"
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

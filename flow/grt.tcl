@@ -13,12 +13,20 @@ foreach lib [expr {$corner eq "fast" ? $::env(STAGE_FAST_LIBS) : $::env(STAGE_SL
 }
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
-read_sdc $::env(STAGE_SDC)
-# The test controls that the level leaves free for repair (at the top the
-# register clock mux keeps scan_mode, or cfg_clk and noc_clk would both reach
-# the register side).
-foreach port $::env(STAGE_FREE_PORTS) {
-  unset_case_analysis [get_ports $port]
+# Hold is repaired in each mode's own constraints. Shift paths are timed
+# against the shift mode's clock arrivals, which the functional session with
+# free test controls does not give.
+set mode [expr {[info exists ::env(GRT_HOLD_MODE)] ? $::env(GRT_HOLD_MODE) : "func"}]
+if {$mode eq "shift"} {
+  read_sdc $::env(STAGE_SHIFT_SDC)
+} else {
+  read_sdc $::env(STAGE_SDC)
+  # The test controls that the level leaves free for repair (at the top the
+  # register clock mux keeps scan_mode, or cfg_clk and noc_clk would both
+  # reach the register side).
+  foreach port $::env(STAGE_FREE_PORTS) {
+    unset_case_analysis [get_ports $port]
+  }
 }
 source $::env(ASAP7_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -28,6 +36,13 @@ set_routing_layers -signal M2-$top_layer -clock [expr {[info exists ::env(CLOCK_
 
 if {$step eq "hold"} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  # Scan inputs whose extracted hold came out further below the estimate
+  # than the margin allows get the difference as a lower minimum input
+  # delay in this session.
+  if {[info exists ::env(GRT_PORT_HOLD_MARGIN)] && $mode eq "shift"} {
+    lassign $::env(GRT_PORT_HOLD_MARGIN) pattern extra
+    set_input_delay {*}$::noc_outside -min [expr {-$extra}] [get_ports $pattern]
+  }
   estimate_parasitics -global_routing
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
   global_route -start_incremental
@@ -35,13 +50,13 @@ if {$step eq "hold"} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   write_db $::env(STAGE_OUT)
-  sta::redirect_file_begin $build/7_grt.hold_$corner.rpt
+  sta::redirect_file_begin $build/7_grt.hold_${mode}_$corner.rpt
   report_worst_slack -min
   report_worst_slack -max
   report_tns
   report_checks -path_delay min -group_path_count 3 -digits 1
   sta::redirect_file_end
-  puts [exec head -4 $build/7_grt.hold_$corner.rpt]
+  puts [exec head -4 $build/7_grt.hold_${mode}_$corner.rpt]
   exit
 }
 
@@ -79,7 +94,9 @@ if {[info exists ::env(GRT_PAD_CLOCKS)]} {
 }
 
 # REPAIR ON ROUTES
-repair_design
+# Detailed routing lengthens some nets beyond their guides, so slew is
+# repaired with a margin taken from that growth.
+repair_design -slew_margin [expr {[info exists ::env(GRT_SLEW_MARGIN)] ? $::env(GRT_SLEW_MARGIN) : 0}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -66,9 +66,18 @@ proc is_sync {flop} {
 }
 
 # Branches whose flops may not end a chain are walked first, so that the
-# last pass, which comes back to the port, ends on a flop that may.
-set branch_order [concat [lmap branch $root_nets {expr {$branch in $avoided_branches ? $branch : [continue]}}] \
-  [lmap branch $root_nets {expr {$branch in $avoided_branches ? [continue] : $branch}}]]
+# last pass, which comes back to the port, ends on a flop that may. A level
+# can give the order itself (SCAN_BRANCH_ORDER).
+if {[info exists ::env(SCAN_BRANCH_ORDER)]} {
+  set branch_order $::env(SCAN_BRANCH_ORDER)
+} else {
+  set branch_order [concat [lmap branch $root_nets {expr {$branch in $avoided_branches ? $branch : [continue]}}] \
+    [lmap branch $root_nets {expr {$branch in $avoided_branches ? [continue] : $branch}}]]
+}
+# Pairs of branches whose clocks no constraint relates in functional mode,
+# where the flops' scan inputs are still timed: no chain may step from one to
+# the other.
+set unrelated [expr {[info exists ::env(SCAN_UNRELATED_BRANCHES)] ? $::env(SCAN_UNRELATED_BRANCHES) : {}}]
 
 set report [open $::env(SCAN_REPORT) w]
 set lockups 0
@@ -133,6 +142,11 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set chain_lockups 0
   foreach flop $order {
     lassign $flop inst branch
+    foreach {one other} $unrelated {
+      if {$previous ne "" && [lsort [list $branch [lindex $previous 1]]] eq [lsort [list $one $other]]} {
+        error "chain $k steps from [[lindex $previous 0] getName] on [lindex $previous 1] to [$inst getName] on $branch"
+      }
+    }
     if {$previous ne "" && $branch ne [lindex $previous 1]} {
       set source [lindex $previous 0]
       set latch [odb::dbInst_create $block $lockup_master scan_lockup_${index}_$chain_lockups]

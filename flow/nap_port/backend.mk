@@ -7,14 +7,21 @@ cts-nap_port: $(PORT_BUILD)/6_cts.odb
 grt-nap_port: $(PORT_BUILD)/7_grt.odb
 
 port_corners = ASAP7_FAST_LIBS="$(ASAP7_FAST_LIBS)"
-# Hold margin at global route: extracted hold slack of the endpoints that
-# global route left under 20 ps came out up to 4.8 ps worse (99th
-# percentile, doc/plan.rst), and the partition loses about 5 ps more in flat
-# timing. The ECO stage mends the rest of the tail.
+# Hold margin at global route, in both modes: extracted hold slack of the
+# endpoints that global route left under 20 ps came out up to 3.6 ps worse
+# on registers and 8.2 ps worse on ports (99th percentile at FF,
+# runs/port_hold_margin_2.rst), and the partition loses about 5 ps more in
+# flat timing. The scan inputs came out up to 22 ps worse, so the shift
+# session gives them 15 ps more. The ECO stage mends the rest of the tail.
 GRT_HOLD_MARGIN = 10
-port_stage = STAGE_BUILD=$(PORT_BUILD) STAGE_SDC=$(PORT_SDC) STAGE_SLOW_LIBS="$(ASAP7_SLOW_LIBS)" \
-  STAGE_FAST_LIBS="$(ASAP7_FAST_LIBS)" STAGE_CLOCKS="noc_clk clk_div2 clk_div4" TOP_LAYER=M6 CLOCK_LAYERS=M4-M6 \
-  GRT_ADJUSTMENTS="M2 0.5 M3 0.35 M4-M6 0.25" STAGE_FREE_PORTS="scan_en scan_mode" GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN)
+GRT_PORT_HOLD_MARGIN = scan_in* 15
+# Slew margin at global route: the worst net grew from 304 to 342 ps at SS
+# in detailed routing (12%).
+GRT_SLEW_MARGIN = 15
+port_stage = STAGE_BUILD=$(PORT_BUILD) STAGE_SDC=$(PORT_SDC) STAGE_SHIFT_SDC=$(PORT_SHIFT_SDC) \
+  STAGE_SLOW_LIBS="$(ASAP7_SLOW_LIBS)" STAGE_FAST_LIBS="$(ASAP7_FAST_LIBS)" STAGE_CLOCKS="noc_clk clk_div2 clk_div4" \
+  TOP_LAYER=M6 CLOCK_LAYERS=M4-M6 GRT_ADJUSTMENTS="M2 0.5 M3 0.35 M4-M6 0.25" STAGE_FREE_PORTS="scan_en scan_mode" \
+  GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) GRT_PORT_HOLD_MARGIN="$(GRT_PORT_HOLD_MARGIN)" GRT_SLEW_MARGIN=$(GRT_SLEW_MARGIN)
 
 $(PORT_BUILD)/5_1_stitch.odb: $(PORT_BUILD)/5_place.odb flow/nap_port/stitch.tcl flow/scan_stitch.tcl $(PORT_STAGE_TCL)
 	$(call port_openroad,flow/nap_port/stitch.tcl,stitch)
@@ -23,10 +30,11 @@ $(PORT_BUILD)/6_cts.odb: $(PORT_BUILD)/5_1_stitch.odb flow/nap_port/cts.tcl flow
 	$(call port_openroad,flow/nap_port/cts.tcl,cts,$(port_corners) CTS_STEP=tree)
 	$(call port_openroad,flow/nap_port/cts.tcl,cts.hold,$(port_corners) CTS_STEP=hold)
 
-$(PORT_BUILD)/7_grt.odb: $(PORT_BUILD)/6_cts.odb flow/grt.tcl $(PORT_SDC) $(PORT_STAGE_TCL)
+$(PORT_BUILD)/7_grt.odb: $(PORT_BUILD)/6_cts.odb flow/grt.tcl $(PORT_SDC) $(PORT_SHIFT_SDC) $(PORT_STAGE_TCL)
 	$(call port_openroad,flow/grt.tcl,grt,$(port_stage) GRT_STEP=route STAGE_IN=$(PORT_BUILD)/6_cts.odb STAGE_OUT=$(PORT_BUILD)/7_1_grt.odb)
 	$(call port_openroad,flow/grt.tcl,grt.hold_fast,$(port_stage) GRT_STEP=hold GRT_HOLD_CORNER=fast STAGE_IN=$(PORT_BUILD)/7_1_grt.odb STAGE_OUT=$(PORT_BUILD)/7_2_grt.odb)
-	$(call port_openroad,flow/grt.tcl,grt.hold_slow,$(port_stage) GRT_STEP=hold GRT_HOLD_CORNER=slow STAGE_IN=$(PORT_BUILD)/7_2_grt.odb STAGE_OUT=$@)
+	$(call port_openroad,flow/grt.tcl,grt.hold_shift_fast,$(port_stage) GRT_STEP=hold GRT_HOLD_MODE=shift GRT_HOLD_CORNER=fast STAGE_IN=$(PORT_BUILD)/7_2_grt.odb STAGE_OUT=$(PORT_BUILD)/7_3_grt.odb)
+	$(call port_openroad,flow/grt.tcl,grt.hold_slow,$(port_stage) GRT_STEP=hold GRT_HOLD_CORNER=slow STAGE_IN=$(PORT_BUILD)/7_3_grt.odb STAGE_OUT=$@)
 
 # DETAILED ROUTE, FILL AND GDS
 .PHONY: route-nap_port gds-nap_port

@@ -13,8 +13,13 @@ set ::env(SCAN_CHAINS) 8
 set ::env(SCAN_PORT_OFFSET) 64
 set ::env(SCAN_ROOT_NETS) {noc_clk clk_div2 reg_clk}
 set ::env(SCAN_SYNC_PATTERN) "*.meta*"
-# The scan ports are timed on noc_clk, so no chain ends on the register side.
+# The scan ports are timed on noc_clk, so no chain starts or ends on the
+# register side. In functional mode the register side runs on cfg_clk,
+# which is bounded only against clk_div2, so each chain reaches the register
+# side from its clk_div2 flops and returns to one of them.
 set ::env(SCAN_END_BRANCHES_AVOIDED) reg_clk
+set ::env(SCAN_BRANCH_ORDER) {noc_clk clk_div2 reg_clk}
+set ::env(SCAN_UNRELATED_BRANCHES) {noc_clk reg_clk}
 set ::env(SCAN_AXIS) x
 set ::env(SCAN_RETURN) 1
 set ::env(SCAN_REPORT) $::env(TOP_BUILD)/scan_chains.txt
