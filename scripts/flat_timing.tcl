@@ -151,251 +151,9 @@ if {$mode eq "func" && ![llength [get_clocks -quiet clk_div4]]} {
   set_multicycle_path -setup -start 4 -from $fabric_inputs -to [get_clocks clk_div4]
   set_multicycle_path -hold -start 3 -from $fabric_inputs -to [get_clocks clk_div4]
 }
-# OpenSTA passes no rising edge through a clock gate whose ENA or SE pin is
-# held at 1, so in shift the registers behind a gate would go untimed. The
-# test controls are left free instead, so the clock takes the same cells, and
-# only the select pins of the register clock multiplexer are held, at the
-# values that scan_mode gives them. The hold goes on the gates' own pins
-# because the inverter on the select side also feeds a divider enable.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports scan_mode]
-
-  # A buffer or an inverter by its Liberty function: its input and polarity
-  proc pass_through {cell} {
-    set inputs [get_pins -of_objects $cell -filter "direction == input"]
-    set outputs [get_pins -of_objects $cell -filter "direction == output"]
-    if {[llength $inputs] != 1 || [llength $outputs] != 1} {
-      return {}
-    }
-    set port [[lindex $outputs 0] liberty_port]
-    if {$port eq "NULL"} {
-      return {}
-    }
-    set function [string map {" " "" ( "" ) ""} [$port function]]
-    set name [get_property [lindex $inputs 0] lib_pin_name]
-    if {$function eq $name} {
-      return [list [lindex $inputs 0] 0]
-    }
-    if {$function eq "!$name"} {
-      return [list [lindex $inputs 0] 1]
-    }
-    return {}
-  }
-
-  # The input port or gate behind a pin, through buffers and inverters
-  proc trace_back {pin} {
-    set inverted 0
-    for {set step 0} {$step < 1000} {incr step} {
-      set net [get_nets -quiet -of_objects $pin]
-      if {![llength $net] || $net eq "NULL"} {
-        return {none {} 0}
-      }
-      set port [get_ports -quiet -of_objects $net -filter "direction == input"]
-      if {[llength $port]} {
-        return [list port [get_name $port] $inverted]
-      }
-      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-      if {[llength $drivers] != 1 || [[lindex $drivers 0] is_hierarchical]} {
-        return {none {} 0}
-      }
-      set cell [get_cells -of_objects $drivers]
-      set through [pass_through $cell]
-      if {![llength $through]} {
-        return [list gate $cell $inverted]
-      }
-      lassign $through pin flip
-      set inverted [expr {$inverted ^ $flip}]
-    }
-    return {none {} 0}
-  }
-
-  # The input ports that reach a gate, through at most three more gates.
-  # OpenSTA's warnings read each calling command as a list, so these avoid
-  # braced words that a bracket follows.
-  proc gate_sources {cell {depth 0}} {
-    set ports {}
-    set next [expr {$depth + 1}]
-    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
-      lassign [trace_back $input] kind object
-      if {$kind eq "port"} {
-        lappend ports $object
-      } elseif {$kind eq "gate" && $next <= 3} {
-        foreach port [gate_sources $object $next] {
-          lappend ports $port
-        }
-      }
-    }
-    return [lsort -unique $ports]
-  }
-
-  # Whether the output of a gate follows its clock pin while the select pin
-  # is held, for some value of its other inputs
-  proc passes_clock {cell clock_pin select_pin value} {
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    set function [[$output liberty_port] function]
-    set expression [regsub -all {[A-Za-z_][A-Za-z0-9_]*} [string map {* && + ||} $function] {[dict get $values &]}]
-    set clock [get_property $clock_pin lib_pin_name]
-    set select [get_property $select_pin lib_pin_name]
-    set others {}
-    foreach name [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]] {
-      if {$name ne $clock && $name ne $select} {
-        lappend others $name
-      }
-    }
-    for {set bits 0} {$bits < (1 << [llength $others])} {incr bits} {
-      set values [dict create $select $value]
-      foreach name $others {
-        dict set values $name [expr {$bits >> [lsearch $others $name] & 1}]
-      }
-      dict set values $clock 0
-      set low [expr $expression]
-      dict set values $clock 1
-      if {[expr $expression] != $low} {
-        return 1
-      }
-    }
-    return 0
-  }
-
-  # The multiplexer is the first gate after cfg_clk that noc_clk reaches too
-  set mux {}
-  set net [get_nets cfg_clk]
-  for {set step 0} {$step < 1000 && ![llength $mux]} {incr step} {
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $loads] != 1 || [[lindex $loads 0] is_hierarchical]} {
-      break
-    }
-    set cell [get_cells -of_objects $loads]
-    if {![llength [pass_through $cell]] && "noc_clk" in [gate_sources $cell]} {
-      set mux $cell
-    } else {
-      set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-    }
-  }
-  if {![llength $mux]} {
-    puts "FAIL the register clock multiplexer was not found after cfg_clk"
-    exit 1
-  }
-  puts "register clock multiplexer [get_full_name $mux] ([get_property $mux ref_name]),\
-    output [get_full_name [get_nets -of_objects [get_pins -of_objects $mux -filter "direction == output"]]]"
-
-  # Select gates: one input from scan_mode and one from a clock port
-  set gates [list $mux]
-  set select_pins {}
-  set problems {}
-  for {set index 0} {$index < [llength $gates]} {incr index} {
-    set gate [lindex $gates $index]
-    set selects {}
-    set clock_inputs {}
-    foreach input [get_pins -of_objects $gate -filter "direction == input"] {
-      lassign [trace_back $input] kind object inverted
-      if {$kind eq "port" && $object eq "scan_mode"} {
-        lappend selects [list $input [expr {!$inverted}]]
-      } elseif {$kind eq "port" && $object in {noc_clk cfg_clk}} {
-        lappend clock_inputs [list $input $object]
-      } elseif {$kind eq "gate" && $object ni $gates} {
-        set sources [gate_sources $object]
-        if {"noc_clk" in $sources || "cfg_clk" in $sources} {
-          lappend gates $object
-        }
-      }
-    }
-    if {![llength $selects]} {
-      foreach entry $clock_inputs {
-        lappend problems "[get_full_name $gate] takes [lindex $entry 1] without scan_mode"
-      }
-      continue
-    }
-    if {[llength $selects] != 1 || [llength $clock_inputs] != 1} {
-      lappend problems "[get_full_name $gate] has [llength $selects] scan_mode and [llength $clock_inputs] clock inputs"
-      continue
-    }
-    lassign [lindex $selects 0] select_pin value
-    lassign [lindex $clock_inputs 0] clock_pin clock_port
-    set passes [passes_clock $gate $clock_pin $select_pin $value]
-    puts "select pin [get_full_name $select_pin] ([get_property $gate ref_name]) held at $value,\
-      $clock_port [expr {$passes ? "passes" : "blocked"}]"
-    if {$passes != ($clock_port eq "noc_clk")} {
-      lappend problems "[get_full_name $gate] [expr {$passes ? "passes" : "blocks"}] $clock_port in shift"
-    }
-    lappend select_pins [list $select_pin $value $clock_port]
-  }
-  set sides [lsort [lmap entry $select_pins {lindex $entry 2}]]
-  if {[llength $select_pins] != 2 || $sides ne {cfg_clk noc_clk} || [llength $problems]} {
-    set found "[llength $select_pins] scan_mode pins"
-    foreach problem $problems {
-      append found ", $problem"
-    }
-    puts "FAIL the register clock multiplexer's select gates were not found ($found)"
-    exit 1
-  }
-  foreach entry $select_pins {
-    lassign $entry select_pin value
-    set_case_analysis $value $select_pin
-  }
-
-  # The gate and register inputs that a port drives through buffers and inverters
-  proc test_loads {port} {
-    set loads {}
-    set queue [list [list [get_nets $port] 0]]
-    set visited [dict create]
-    while {[llength $queue]} {
-      set queue [lassign $queue entry]
-      lassign $entry net inverted
-      if {[dict exists $visited [get_full_name $net]]} {
-        continue
-      }
-      dict set visited [get_full_name $net] 1
-      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        if {[$pin is_hierarchical]} {
-          set inner [get_nets -quiet [string map {\[ \\[ \] \\]} [get_full_name $pin]]]
-          if {[llength $inner] == 1} {
-            lappend queue [list $inner $inverted]
-          }
-          continue
-        }
-        set cell [get_cells -of_objects $pin]
-        set through [pass_through $cell]
-        if {![llength $through]} {
-          lappend loads [list $pin $cell $inverted]
-          continue
-        }
-        set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-        if {[llength $output]} {
-          lappend queue [list $output [expr {$inverted ^ [lindex $through 1]}]]
-        }
-      }
-    }
-    return $loads
-  }
-
-  # scan_en goes to 1 on the registers' own pins only. The clock gates' SE
-  # pins stay free, as do the gates that scan_mode drives, and those inputs
-  # are no endpoints of this mode.
-  set registers [dict create]
-  foreach cell [all_registers -edge_triggered -cells] {
-    dict set registers [get_full_name $cell] 1
-  }
-  set held [dict create 0 {} 1 {}]
-  set test_pins [dict create]
-  foreach port {scan_en scan_mode} {
-    foreach entry [test_loads $port] {
-      lassign $entry pin cell inverted
-      if {$port eq "scan_en" && [dict exists $registers [get_full_name $cell]]} {
-        dict lappend held [expr {!$inverted}] $pin
-      } else {
-        dict set test_pins [get_full_name $pin] $port
-      }
-    }
-  }
-  foreach value {0 1} {
-    if {[llength [dict get $held $value]]} {
-      set_case_analysis $value [dict get $held $value]
-    }
-  }
-  puts "scan_en held at the registers: [llength [dict get $held 1]] pins at 1, [llength [dict get $held 0]] at 0"
-}
+# Shift holds scan_mode and scan_en as the SDC gives them. The Liberty
+# views are the flow's copies, whose clock gates pass the clock with either
+# test pin held at 1 (flow/kit_libs.mk).
 set_propagated_clock [all_clocks]
 read_spef $::env(FLAT_TOP_SPEF)
 read_spef $::env(FLAT_BOUNDARY_SPEF)
@@ -410,17 +168,12 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set unconstrained [sta::redirect_string_end]
 set unconstrained_count 0
-set free_count 0
 foreach line [split $unconstrained \n] {
   if {![string match "  *" $line]} {
     puts $line
     continue
   }
   set name [string trim $line]
-  if {[info exists test_pins] && [dict exists $test_pins $name]} {
-    incr free_count
-    continue
-  }
   set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $name]]
   set bound {}
   if {[llength $pin] == 1} {
@@ -439,9 +192,6 @@ foreach line [split $unconstrained \n] {
   if {$unconstrained_count <= 10} {
     puts "unconstrained endpoint $name"
   }
-}
-if {$free_count} {
-  puts "held test control endpoints left free for the clock: $free_count"
 }
 target unconstrained_endpoints_${mode}_$corner $unconstrained_count 0 [expr {$unconstrained_count == 0}]
 
@@ -464,6 +214,10 @@ foreach check {max min} {
     set failing [llength [find_timing_paths -path_delay $check -to $clock \
                             -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
     puts [format "%-5s %-9s worst %9.1f ps, failing endpoints %d" $kind $name $slack $failing]
+    if {$failing} {
+      report_checks -path_delay $check -to $clock -group_path_count 1 -format full_clock_expanded \
+        -fields {slew cap input_pins} -digits 1
+    }
     target ${kind}_slack_${name}_${mode}_$corner [format %.1f $slack] [limit_of slack] \
       [expr {$slack >= [limit_of slack]}]
   }

@@ -111,11 +111,11 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/picture.tcl $(TOP_F
 # adjustments of 0.25 above M3 the first global route overflowed by 8,460 in
 # the middle of the band, with 0.1 by 333.
 TOP_FAST_ENV = TOP_LIBS="$(ASAP7_FAST_LIBS) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/nap_port_fast.lib"
-top_stage = STAGE_BUILD=$(TOP_BUILD) STAGE_SDC=sdc/nap_top.func.sdc \
+top_stage = STAGE_BUILD=$(TOP_BUILD) STAGE_SDC=sdc/nap_top.func.sdc STAGE_SHIFT_SDC=sdc/nap_top.shift.sdc \
   STAGE_SLOW_LIBS="$(ASAP7_SLOW_LIBS) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/nap_port_slow.lib" \
   STAGE_FAST_LIBS="$(ASAP7_FAST_LIBS) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/nap_port_fast.lib" \
   STAGE_CLOCKS="noc_clk clk_div2 cfg_clk" TOP_LAYER=M7 CLOCK_LAYERS=M6-M7 ASAP7_DIR=$(ASAP7_DIR) \
-  GRT_ADJUSTMENTS="M2 0.4 M3 0.3 M4-M7 0.1" STAGE_FREE_PORTS=scan_en GRT_HOLD_MARGIN=10 \
+  GRT_ADJUSTMENTS="M2 0.4 M3 0.3 M4-M7 0.1" STAGE_FREE_PORTS=scan_en GRT_HOLD_MARGIN=10 GRT_SLEW_MARGIN=15 \
   ASAP7_DONT_USE="$(ASAP7_DONT_USE)" NUM_CORES=$(NUM_CORES)
 port_latency = $$(awk '$$1 == "noc_clk" { print $$7 }' $(NAP_PORT_FINAL).latency)
 
@@ -132,13 +132,15 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_1_stitch.odb $(TOP_FLOW)/cts.tcl flow/clo
 	$(TOP_ENV) $(TOP_FAST_ENV) TOP_IN=$(TOP_BUILD)/5_1_tree.odb TOP_OUT=$@ CTS_STEP=hold \
 	  $(TOP_TIMED) $(TOP_BUILD)/cts_hold.time $(TOP_OPENROAD) -log $(TOP_BUILD)/5_cts.hold.log $(TOP_FLOW)/cts.tcl
 
-$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/5_cts.odb flow/grt.tcl flow/clock_balance.tcl sdc/nap_top.func.sdc
+$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/5_cts.odb flow/grt.tcl flow/clock_balance.tcl sdc/nap_top.func.sdc sdc/nap_top.shift.sdc
 	$(top_stage) GRT_STEP=route GRT_PAD_CLOCKS="noc_clk clk_div2" PORT_LATENCY_PS=$(port_latency) \
 	  STAGE_IN=$< STAGE_OUT=$(TOP_BUILD)/7_1_grt.odb \
 	  $(TOP_TIMED) $(TOP_BUILD)/grt.time $(TOP_OPENROAD) -log $(TOP_BUILD)/7_grt.log flow/grt.tcl
 	$(top_stage) GRT_STEP=hold GRT_HOLD_CORNER=fast STAGE_IN=$(TOP_BUILD)/7_1_grt.odb STAGE_OUT=$(TOP_BUILD)/7_2_grt.odb \
 	  $(TOP_TIMED) $(TOP_BUILD)/grt_hold_fast.time $(TOP_OPENROAD) -log $(TOP_BUILD)/7_grt.hold_fast.log flow/grt.tcl
-	$(top_stage) GRT_STEP=hold GRT_HOLD_CORNER=slow STAGE_IN=$(TOP_BUILD)/7_2_grt.odb STAGE_OUT=$@ \
+	$(top_stage) GRT_STEP=hold GRT_HOLD_MODE=shift GRT_HOLD_CORNER=fast STAGE_IN=$(TOP_BUILD)/7_2_grt.odb STAGE_OUT=$(TOP_BUILD)/7_3_grt.odb \
+	  $(TOP_TIMED) $(TOP_BUILD)/grt_hold_shift_fast.time $(TOP_OPENROAD) -log $(TOP_BUILD)/7_grt.hold_shift_fast.log flow/grt.tcl
+	$(top_stage) GRT_STEP=hold GRT_HOLD_CORNER=slow STAGE_IN=$(TOP_BUILD)/7_3_grt.odb STAGE_OUT=$@ \
 	  $(TOP_TIMED) $(TOP_BUILD)/grt_hold_slow.time $(TOP_OPENROAD) -log $(TOP_BUILD)/7_grt.hold_slow.log flow/grt.tcl
 
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb flow/route.tcl sdc/nap_top.func.sdc
@@ -150,7 +152,11 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb flow/route.tcl sdc/nap_top.func
 .PHONY: eco-nap_top
 eco-nap_top: $(TOP_BUILD)/8_3_eco.odb
 
-top_eco_settings = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_DELAY_PS=$(ECO_DELAY_PS) \
+# The top's ECO lists endpoints under 10 ps: in top_route_4 the endpoints
+# that its ECO did not list lost up to 6.7 ps to the edits around them
+# (runs/eco_correlation_1.rst).
+TOP_ECO_HOLD_MARGIN = 10
+top_eco_settings = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_DELAY_PS=$(ECO_DELAY_PS) \
   STAGE_TYPICAL_LIBS="$(call asap7_libs,TT) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/nap_port_typical.lib"
 top_eco_find = $(top_stage) $(top_eco_settings) NUM_CORES=2 ECO_STEP=find ECO_CORNER=$(1) ECO_SDC=$(3) STAGE_IN=$< \
   $(TOP_TIMED) $(TOP_BUILD)/eco_find_$(2)_$(1).time $(TOP_OPENROAD) -log $(TOP_BUILD)/eco_find_$(2)_$(1).log flow/eco.tcl \
