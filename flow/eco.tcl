@@ -87,7 +87,11 @@ puts "ECO fix: [dict size $needed] endpoints to mend"
 
 # The session runs at the slow corner, where slew is worst. Slew is repaired
 # first, with 10% in hand, since the new wires are timed without their RC.
+# The level's barred cells stay barred: without that, the repair took the
+# weak delay cells (HB1xp67) as wire repeaters, which on the top's register
+# bus gave 474 ps of slew and a setup miss of 95.7 ps.
 read_timing $::env(ECO_SDC)
+set_dont_use $::env(ASAP7_DONT_USE)
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -99,6 +103,7 @@ global_route -start_incremental
 repair_design -slew_margin 10
 
 set delay_cell $::env(ECO_DELAY_CELL)
+unset_dont_use [get_lib_cells $delay_cell]
 set cell_delay $::env(ECO_DELAY_PS)
 set added 0
 dict for {pin shortfall} $needed {

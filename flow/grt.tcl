@@ -34,6 +34,25 @@ set_dont_use $::env(ASAP7_DONT_USE)
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$top_layer -clock [expr {[info exists ::env(CLOCK_LAYERS)] ? $::env(CLOCK_LAYERS) : "M4-$top_layer"}]
 
+# Slew repair. A test control that the session holds is freed for it alone,
+# since repair leaves a net held constant unbuffered. It runs again at the
+# end of every session: later repairs and incremental routes had left the
+# scan_mode branch to the register clock multiplexer at 532 ps.
+proc repair_slew {} {
+  set held [expr {[info exists ::env(STAGE_REPAIR_FREE_PORTS)] ? $::env(STAGE_REPAIR_FREE_PORTS) : {}}]
+  foreach {port value} $held {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -slew_margin [expr {[info exists ::env(GRT_SLEW_MARGIN)] ? $::env(GRT_SLEW_MARGIN) : 0}]
+  foreach {port value} $held {
+    set_case_analysis $value [get_ports $port]
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 if {$step eq "hold"} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   # Scan inputs whose extracted hold came out further below the estimate
@@ -49,6 +68,7 @@ if {$step eq "hold"} {
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
+  repair_slew
   write_db $::env(STAGE_OUT)
   sta::redirect_file_begin $build/7_grt.hold_${mode}_$corner.rpt
   report_worst_slack -min
@@ -77,12 +97,46 @@ estimate_parasitics -global_routing
 # plus the partition's own mean insertion.
 if {[info exists ::env(GRT_PAD_CLOCKS)]} {
   source flow/clock_balance.tcl
-  set pin_arrival 0.0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "nap_port"} {
-      set pin_arrival [expr {max($pin_arrival, [get_property [get_pins [$inst getName]/noc_clk] arrival_max_rise])}]
+
+  # TRUNK ARMS
+  # The trunk's arms come out of global route unequal, since one crosses
+  # busier tracks of the band than the other (23 ps in the first estimate).
+  # A pad buffer in front of a partition clock pin adds about 30 ps on these
+  # wires, so the pins more than 60% of that ahead of the latest get one, in
+  # a single round: a second round only chased the overshoot.
+  set trunk_pad BUFx16f_ASAP7_75t_SL
+  set trunk_pad_delay 30.0
+  proc partition_pin_arrivals {} {
+    set arrivals [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq "nap_port"} {
+        dict set arrivals [$inst getName] [get_property [get_pins [$inst getName]/noc_clk] arrival_max_rise]
+      }
     }
+    puts "partition clock pins: [join [lmap {name time} $arrivals {format "%s %.1f" $name $time}] {, }] ps"
+    return $arrivals
   }
+  set arrivals [partition_pin_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  detailed_placement
+  global_route -start_incremental
+  set trunk_pads 0
+  dict for {name time} $arrivals {
+    if {$latest - $time < 0.6 * $trunk_pad_delay} {
+      continue
+    }
+    set pin [get_pins $name/noc_clk]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin -buffer_cell $trunk_pad \
+      -buffer_name trunk_pad_$trunk_pads -net_name trunk_pad_${trunk_pads}_net \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+    incr trunk_pads
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "trunk pads: $trunk_pads"
+  set pin_arrival [tcl::mathfunc::max {*}[dict values [partition_pin_arrivals]]]
   set clock_target [expr {$pin_arrival + $::env(PORT_LATENCY_PS)}]
   puts [format "clock leaf target %.1f ps" $clock_target]
   # The legaliser is set up before the first buffer goes in.
@@ -96,15 +150,13 @@ if {[info exists ::env(GRT_PAD_CLOCKS)]} {
 # REPAIR ON ROUTES
 # Detailed routing lengthens some nets beyond their guides, so slew is
 # repaired with a margin taken from that growth.
-repair_design -slew_margin [expr {[info exists ::env(GRT_SLEW_MARGIN)] ? $::env(GRT_SLEW_MARGIN) : 0}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+repair_slew
 repair_timing -setup -setup_margin 10 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+estimate_parasitics -global_routing
+repair_slew
 
 # ANTENNAS
 repair_antennas -iterations 5

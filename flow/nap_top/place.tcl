@@ -5,7 +5,13 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(TOP_DONT_USE)
 
 # PORT BUFFERS
+# buffer_ports leaves out inputs under case analysis, so the test controls
+# get theirs by hand.
 buffer_ports -inputs -outputs
+foreach port {scan_en scan_mode} {
+  insert_buffer -net [[[[ord::get_db_block] findBTerm $port] getNet] getName] \
+    -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${port}_input
+}
 
 # TIE CELLS
 # Synthesis leaves one tie cell for every constant pin of the die, such as
@@ -66,7 +72,12 @@ global_placement -density 0.55 -timing_driven
 
 # REPAIR AT THE PLACEMENT ESTIMATE
 estimate_parasitics -placement
+# The test controls are free for the slew repair, which leaves a net held
+# constant unbuffered: scan_mode ran 300 um to the top divider's enable gate
+# with 1.65 ns of slew.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100
 
 # DETAILED PLACEMENT
