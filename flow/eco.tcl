@@ -147,27 +147,34 @@ if {![llength $changed]} {
   exit
 }
 
-# Every net of a new or resized cell is routed again. A new cell can also
-# take the access point of a pin beside it, and the router then stops on
-# that pin (DRT-1231), so the nets of every cell within 2 um of one are
-# routed again too.
+# Every net of a new or resized cell is routed again, as are the nets of
+# every instance that an earlier attempt of this ECO stopped on
+# (9_eco_blocked.txt). Routing the nets of all cells within 2 um of a new
+# one as well did not help: it ripped up wide nets whose far pins then lost
+# their access points in turn.
 set touched [dict create]
-set near 2000
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach cell $changed {
-    set other [$cell getBBox]
-    if {[$box xMin] <= [$other xMax] + $near && [$box xMax] >= [$other xMin] - $near
-        && [$box yMin] <= [$other yMax] + $near && [$box yMax] >= [$other yMin] - $near} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-          dict set touched [$net getName] 1
-        }
-      }
-      break
+proc touch_nets {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set ::touched [$net getName] 1
     }
   }
+}
+foreach inst $changed {
+  touch_nets $inst
+}
+set blocked_file $build/9_eco_blocked.txt
+if {[file exists $blocked_file]} {
+  set channel [open $blocked_file]
+  foreach name [split [string trim [read $channel]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "ECO: blocked instance $name is not in the database"
+    }
+    touch_nets $inst
+  }
+  close $channel
 }
 puts "ECO fix: [dict size $touched] nets to route again"
 foreach name [dict keys $touched] {
@@ -181,17 +188,15 @@ global_connect
 
 # DETAILED ROUTE
 # The router can stop on a pin of an untouched net that has lost its access
-# point (DRT-1231). That instance's nets then lose their wires as well and
-# the route runs again.
+# point (DRT-1231). A second route in the same session started from the
+# first one's partial state and did not converge, so the session instead
+# records that instance and fails, and the stage runs the ECO again with the
+# instance's nets routed again as well.
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock [expr {[info exists ::env(CLOCK_LAYERS)] ? $::env(CLOCK_LAYERS) : "M4-$::env(TOP_LAYER)"}]
-set route_args [list -droute_end_iter 64 -verbose 1]
-for {set attempt 0} {$attempt < 4} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/9_eco.drc.rpt {*}$route_args} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $build/9_eco.drc.rpt -droute_end_iter 64 -verbose 1} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
   if {![regexp {Pin (\S+)/\S+ does not have access point} $route_log - inst_name]} {
     error "ECO detailed route: $message"
   }
@@ -203,16 +208,11 @@ for {set attempt 0} {$attempt < 4} {incr attempt} {
   if {$inst eq "NULL"} {
     error "ECO detailed route stopped on $inst_name, which the database does not hold"
   }
-  puts "ECO route attempt $attempt stopped on [$inst getName]: its nets are routed again"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-if {$attempt == 4} {
-  error "ECO detailed route did not finish in four attempts"
+  set channel [open $blocked_file a]
+  puts $channel [$inst getName]
+  close $channel
+  puts "ECO route stopped on [$inst getName] (DRT-1231); recorded for the next attempt"
+  exit 3
 }
 check_antennas -report_file $build/9_eco.antenna.rpt
 write_db $::env(STAGE_OUT)

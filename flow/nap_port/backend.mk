@@ -55,6 +55,14 @@ $(PORT_BUILD)/8_route.odb: $(PORT_BUILD)/7_grt.odb flow/route.tcl $(PORT_SDC) $(
 eco-nap_port: $(PORT_BUILD)/8_3_eco.odb
 
 ECO_HOLD_MARGIN = 5
+# The fix session exits with 3 when its route stops on a pin without an
+# access point, having recorded the instance; the next attempt routes that
+# instance's nets again as well. $(1) is the session's command.
+ECO_ATTEMPTS = 6
+eco_fix_attempts = for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	  status=0; { $(subst @echo,echo,$(1)); } || status=$$?; \
+	  test $$status -eq 3 || break; \
+	done; test $$status -eq 0
 ECO_DELAY_CELL = HB2xp67_ASAP7_75t_R
 ECO_DELAY_PS = 15
 eco_settings = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_DELAY_PS=$(ECO_DELAY_PS) \
@@ -64,14 +72,14 @@ port_eco_find = $(port_env) $(port_stage) $(eco_settings) NUM_CORES=2 ECO_STEP=f
   > $(PORT_BUILD)/eco_find_$(2)_$(1).log 2>&1 &
 
 $(PORT_BUILD)/8_3_eco.odb: $(PORT_BUILD)/8_route.odb flow/eco.tcl $(PORT_SDC) $(PORT_SHIFT_SDC) $(PORT_STAGE_TCL)
-	rm -f $(PORT_BUILD)/9_eco_find_*.txt
+	rm -f $(PORT_BUILD)/9_eco_find_*.txt $(PORT_BUILD)/9_eco_blocked.txt
 	$(call port_openroad,flow/eco.tcl,eco_extract,$(port_stage) $(eco_settings) ECO_STEP=extract STAGE_IN=$<)
 	$(foreach corner,slow typical fast,$(call port_eco_find,$(corner),func,$(PORT_SDC)) \
 	  $(call port_eco_find,$(corner),shift,$(PORT_SHIFT_SDC))) wait
 	test $$(ls $(PORT_BUILD)/9_eco_find_*.txt | wc -l) -eq 6 || { grep -h -E 'Error|ECO find' $(PORT_BUILD)/eco_find_*.log; exit 1; }
 	grep -h 'ECO find' $(PORT_BUILD)/eco_find_*.log
-	$(call port_openroad,flow/eco.tcl,eco_fix,$(port_stage) $(eco_settings) NUM_CORES=$(ROUTE_THREADS) \
-	  ECO_STEP=fix ECO_CORNER=slow ECO_SDC=$(PORT_SDC) STAGE_IN=$< STAGE_OUT=$@)
+	$(call eco_fix_attempts,$(call port_openroad,flow/eco.tcl,eco_fix_$$attempt,$(port_stage) $(eco_settings) \
+	  NUM_CORES=$(ROUTE_THREADS) ECO_STEP=fix ECO_CORNER=slow ECO_SDC=$(PORT_SDC) STAGE_IN=$< STAGE_OUT=$@))
 
 $(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/8_3_eco.odb flow/final.tcl $(PORT_SDC) $(PORT_STAGE_TCL)
 	$(call port_openroad,flow/final.tcl,final,$(port_stage) STAGE_IN=$<)
