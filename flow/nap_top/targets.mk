@@ -149,9 +149,12 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb flow/route.tcl sdc/nap_top.func
 
 # ECO
 # As in the partition: one extraction, the hold lists of each corner and
-# mode side by side, then delay cells routed in one session.
+# mode side by side, then delay cells routed in one session. The top runs
+# two rounds: in top_route_5 the first round's edits left four endpoints
+# it had not listed at up to -17.4 ps (partition outputs into a table
+# macro), and five pins over the slew limit.
 .PHONY: eco-nap_top
-eco-nap_top: $(TOP_BUILD)/8_3_eco.odb
+eco-nap_top: $(TOP_BUILD)/8_4_eco.odb
 
 # The top's ECO lists endpoints under 10 ps: in top_route_4 the endpoints
 # that its ECO did not list lost up to 6.7 ps to the edits around them
@@ -159,23 +162,32 @@ eco-nap_top: $(TOP_BUILD)/8_3_eco.odb
 TOP_ECO_HOLD_MARGIN = 10
 top_eco_settings = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_DELAY_PS=$(ECO_DELAY_PS) \
   STAGE_TYPICAL_LIBS="$(call asap7_libs,TT) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/nap_port_typical.lib"
+# $(1) corner, $(2) mode, $(3) SDC, $(4) round
 top_eco_find = $(top_stage) $(top_eco_settings) NUM_CORES=2 ECO_STEP=find ECO_CORNER=$(1) ECO_SDC=$(3) STAGE_IN=$< \
-  $(TOP_TIMED) $(TOP_BUILD)/eco_find_$(2)_$(1).time $(TOP_OPENROAD) -log $(TOP_BUILD)/eco_find_$(2)_$(1).log flow/eco.tcl \
+  $(TOP_TIMED) $(TOP_BUILD)/eco_find_$(2)_$(1)_$(4).time $(TOP_OPENROAD) -log $(TOP_BUILD)/eco_find_$(2)_$(1)_$(4).log flow/eco.tcl \
   > /dev/null 2>&1 &
 
-$(TOP_BUILD)/8_3_eco.odb: $(TOP_BUILD)/8_route.odb flow/eco.tcl sdc/nap_top.func.sdc sdc/nap_top.shift.sdc
-	rm -f $(TOP_BUILD)/9_eco_find_*.txt
+# $(1) round
+define top_eco_round
+	rm -f $(TOP_BUILD)/9_eco_find_*.txt $(TOP_BUILD)/9_eco_blocked.txt
 	$(top_stage) $(top_eco_settings) ECO_STEP=extract STAGE_IN=$< \
-	  $(TOP_TIMED) $(TOP_BUILD)/eco_extract.time $(TOP_OPENROAD) -log $(TOP_BUILD)/eco_extract.log flow/eco.tcl
-	$(foreach corner,slow typical fast,$(call top_eco_find,$(corner),func,sdc/nap_top.func.sdc) \
-	  $(call top_eco_find,$(corner),shift,sdc/nap_top.shift.sdc)) wait
-	test $$(ls $(TOP_BUILD)/9_eco_find_*.txt | wc -l) -eq 6 || { grep -h -E 'Error|ECO find' $(TOP_BUILD)/eco_find_*.log; exit 1; }
-	grep -h 'ECO find' $(TOP_BUILD)/eco_find_*.log
-	$(top_stage) $(top_eco_settings) NUM_CORES=$(ROUTE_THREADS) ECO_STEP=fix ECO_CORNER=slow \
+	  $(TOP_TIMED) $(TOP_BUILD)/eco_extract_$(1).time $(TOP_OPENROAD) -log $(TOP_BUILD)/eco_extract_$(1).log flow/eco.tcl
+	$(foreach corner,slow typical fast,$(call top_eco_find,$(corner),func,sdc/nap_top.func.sdc,$(1)) \
+	  $(call top_eco_find,$(corner),shift,sdc/nap_top.shift.sdc,$(1))) wait
+	test $$(ls $(TOP_BUILD)/9_eco_find_*.txt | wc -l) -eq 6 || { grep -h -E 'Error|ECO find' $(TOP_BUILD)/eco_find_*_$(1).log; exit 1; }
+	grep -h 'ECO find' $(TOP_BUILD)/eco_find_*_$(1).log
+	$(call eco_fix_attempts,$(top_stage) $(top_eco_settings) NUM_CORES=$(ROUTE_THREADS) ECO_STEP=fix ECO_CORNER=slow \
 	  ECO_SDC=sdc/nap_top.func.sdc STAGE_IN=$< STAGE_OUT=$@ \
-	  $(TOP_TIMED) $(TOP_BUILD)/eco_fix.time $(TOP_OPENROAD) -log $(TOP_BUILD)/eco_fix.log flow/eco.tcl
+	  $(TOP_TIMED) $(TOP_BUILD)/eco_fix_$(1)_$$attempt.time $(TOP_OPENROAD) -log $(TOP_BUILD)/eco_fix_$(1)_$$attempt.log flow/eco.tcl)
+endef
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/8_3_eco.odb flow/final.tcl sdc/nap_top.func.sdc
+$(TOP_BUILD)/8_3_eco.odb: $(TOP_BUILD)/8_route.odb flow/eco.tcl sdc/nap_top.func.sdc sdc/nap_top.shift.sdc
+	$(call top_eco_round,1)
+
+$(TOP_BUILD)/8_4_eco.odb: $(TOP_BUILD)/8_3_eco.odb
+	$(call top_eco_round,2)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/8_4_eco.odb flow/final.tcl sdc/nap_top.func.sdc
 	$(top_stage) STAGE_IN=$< $(TOP_TIMED) $(TOP_BUILD)/final.time $(TOP_OPENROAD) -log $(TOP_BUILD)/final.log flow/final.tcl
 
 $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
