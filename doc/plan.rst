@@ -479,13 +479,25 @@ Hold margins
 
 Hold is repaired on the global route's wire estimates, which read
 differently from the extracted layout. We compared the two for every
-partition endpoint of ``port_route_2`` that global route left under 20 ps
-(``runs/port_hold_margin_1.rst``): the extracted slack was lower by up to
-4.8 ps at the 99th percentile at FF (4.1 ps in shift) and 13 ps at worst
-(19 ps in shift). A block also loses 4 to 6 ps of hold in flat timing. The
-global route stage therefore repairs hold to 10 ps at FF and SS, at both
-levels, and the ECO stage, working on the extracted database, puts delay
-cells in front of the few endpoints still under 5 ps in any corner or mode.
+partition endpoint of ``port_route_3`` that global route left under 20 ps
+(``runs/port_hold_margin_2.rst``): at FF the extracted slack was lower by
+3.6 ps on registers and 8.2 ps on ports at the 99th percentile, and by up to
+22 ps on the scan inputs, whose single long net from the input buffer to the
+first flop of a chain reads shorter once extracted. A block also loses 4 to
+6 ps of hold in flat timing. The global route stage therefore repairs hold
+to 10 ps at FF in both modes and at SS, with 15 ps more on the partition's
+scan inputs in shift. The ECO stage, working on the extracted database,
+puts delay cells in front of the endpoints still under 5 ps in any corner or
+mode (10 ps at the top, whose ECO moved unlisted endpoints by up to 6.7 ps,
+``runs/eco_correlation_1.rst``).
+
+The flow's timers read copies of the kit's sequential Liberty views in
+which the clock gates' clock-to-output arcs carry no condition on ENA and
+SE. With the condition, OpenSTA passes no clock edge through a gate whose
+enable or test enable is held at 1, so in shift every divided and gated
+register would go untimed. Sign-off reads its own copies, which are
+byte-equal to the flow's, and on the same database the ECO's hold figures
+equal sign-off's.
 
 IR drop
 ~~~~~~~

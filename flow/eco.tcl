@@ -86,24 +86,41 @@ foreach list_file [lsort [glob -nocomplain $build/9_eco_find_*.txt]] {
 puts "ECO fix: [dict size $needed] endpoints to mend"
 
 # The session runs at the slow corner, where slew is worst. Slew is repaired
-# first, with 10% in hand, since the new wires are timed without their RC.
+# first, on the extracted wires and to the limit itself: with 10% in hand
+# the partition's repair took ten nets between 288 and 320 ps, and the
+# router then lost the access points of flops on those wide nets.
 # The level's barred cells stay barred: without that, the repair took the
 # weak delay cells (HB1xp67) as wire repeaters, which on the top's register
 # bus gave 474 ps of slew and a setup miss of 95.7 ps.
 read_timing $::env(ECO_SDC)
 set_dont_use $::env(ASAP7_DONT_USE)
+# The delay cells that hold repair placed keep their cell: barred from new
+# use, they were otherwise swapped for buffers by the slew repair, which on
+# the top took 50 ps off a partition-to-table path.
+set delay_cells [get_cells -quiet -filter "ref_name =~ HB*"]
+if {[llength $delay_cells]} {
+  set_dont_touch $delay_cells
+}
+# Every placed cell is locked while the legaliser is set up, before the
+# first cell goes in, and keeps its own status afterwards: a round that left
+# the taps PLACED let the next round's legaliser move 339 of them out of
+# the rows above the partitions.
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+    $inst setPlacementStatus LOCKED
+  }
 }
-# The legaliser is set up before the first cell goes in; the routed
-# placement is legal, so nothing moves.
 detailed_placement
 global_route -start_incremental
-repair_design -slew_margin 10
+repair_design
 
 set delay_cell $::env(ECO_DELAY_CELL)
 unset_dont_use [get_lib_cells $delay_cell]
+if {[llength $delay_cells]} {
+  unset_dont_touch $delay_cells
+}
 set cell_delay $::env(ECO_DELAY_PS)
 set added 0
 dict for {pin shortfall} $needed {
@@ -124,20 +141,23 @@ dict for {pin shortfall} $needed {
 }
 puts "ECO fix: $added delay cells ($delay_cell) in front of [dict size $needed] endpoints"
 
-# Only new and resized cells move: the rest is locked around legalisation.
+# Only new and resized cells move: the rest stays locked around
+# legalisation and then takes its own status again.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  } else {
-    lappend changed $inst
+    continue
   }
+  $inst setPlacementStatus PLACED
+  lappend changed $inst
+  dict unset before $name
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+dict for {name entry} $before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus [lindex $entry 1]
   }
 }
 puts "ECO fix: [llength $changed] new or resized cells"
@@ -197,21 +217,24 @@ utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $build/9_eco.drc.rpt -droute_end_iter 64 -verbose 1} message]
 set route_log [utl::teeStringEnd]
 if {$failed} {
-  if {![regexp {Pin (\S+)/\S+ does not have access point} $route_log - inst_name]} {
+  set names [lmap {match name} [regexp -all -inline -line {Pin (\S+)/\S+ does not have access point} $route_log] {set name}]
+  if {![llength $names]} {
     error "ECO detailed route: $message"
   }
-  # The router prints the database name, whose brackets may be escaped.
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "ECO detailed route stopped on $inst_name, which the database does not hold"
-  }
   set channel [open $blocked_file a]
-  puts $channel [$inst getName]
+  foreach inst_name [lsort -unique $names] {
+    # The router prints the database name, whose brackets may be escaped.
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO detailed route stopped on $inst_name, which the database does not hold"
+    }
+    puts $channel [$inst getName]
+    puts "ECO route stopped on [$inst getName] (DRT-1231); recorded for the next attempt"
+  }
   close $channel
-  puts "ECO route stopped on [$inst getName] (DRT-1231); recorded for the next attempt"
   exit 3
 }
 check_antennas -report_file $build/9_eco.antenna.rpt

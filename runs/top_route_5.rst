@@ -1,0 +1,66 @@
+top_route_5: the top with its shift branch, test controls and trunk arms mended
+===============================================================================
+
+``make`` of the top from synthesis to GDS (flow of 4cf5f7d for the stages
+to detailed routing, c5222f3 and later for the ECO as stated below), stages
+on 4 threads and the detailed route on 8. The layout was built against the
+views of ``port_route_3`` (the partition of this pass was still in its ECO),
+its ECO ran against views of ``port_route_4``'s routed database before that
+partition's ECO, and sign-off read the views of ``port_route_4``'s final
+database. Changes against ``top_route_4``:
+
+- the register clock multiplexer's noc_clk select gate stands beside the
+  multiplexer;
+- scan_en and scan_mode get port buffers and are freed for slew repair,
+  which had left scan_mode, held under case analysis, unbuffered across the
+  band: that net, not the select gate, gave the 1.65 ns at ``_16733_/B``;
+- slew is repaired with a 15% margin at global route and again after each
+  later step of a session;
+- the chains walk noc_clk, clk_div2, then the register side, and the stitch
+  fails if a chain steps between noc_clk and the register clock;
+- global route repairs hold in the shift constraints too, and pads the
+  partition clock pins that lead the latest;
+- the ECO keeps the barred cells barred (no HB1xp67 wire repeaters), lists
+  endpoints under 10 ps, keeps the delay cells that hold repair placed, and
+  runs two rounds.
+
+Stage times and peak memory::
+
+    synth 15 s, floorplan 7 s, pdn 74 s, place 85 s, stitch 8 s, cts 138 + 33 s
+    grt 1,067 s, hold func FF 85 s, hold shift FF 45 s, hold SS 45 s
+    detailed route 2,329 s, 9.2 GB (8 threads)
+
+Clock tree (placement estimate, SS)::
+
+    partition clock pins at SS: latest 208.8 ps, partition registers at 542.8 ps
+    noc_clk   top registers    32  min  194.2  max  550.8 ps
+    clk_div2  top registers  3356  min  522.3  max  599.7 ps
+    shift branch: 2 buffers from spine_west_middle_out (branch 111.2 ps),
+    select gate input 465.8 ps, register side 77.8 ps behind the multiplexer
+
+Trunk arms at global route, SS (ps)::
+
+    partition clock pins: u_port0 233.8, u_port1 232.5, u_port2 211.0, u_port3 210.8
+    trunk pads: 2
+    partition clock pins: u_port0 233.8, u_port1 232.5, u_port2 243.0, u_port3 238.0
+
+A BUFx16f pad in front of a pin added 27 to 32 ps on these wires, not the
+18 ps first assumed; a first version that padded again each round chased
+its own overshoot up to 280 ps and was replaced by a single round with a
+threshold of 60% of 30 ps. The arms now differ by 11 ps instead of 23, and
+the latest pin arrives 9 ps later.
+
+Global route: slew repair found 470 nets over the 272 ps target (806
+buffers); after the session's last repair the worst pin was 323.4 ps
+(``_16243_/A2``). Hold after repair: func FF +6.0 ps, shift FF +10.0 ps,
+SS +16.4 ps. Detailed route: 0 violations.
+
+ECO
+---
+
+TOP_ECO
+
+Sign-off
+--------
+
+TOP_SIGNOFF
