@@ -1,5 +1,5 @@
 eco_correlation_1: the ECO's hold timer against sign-off
-=========================================================
+========================================================
 
 On ``port_route_3`` the ECO's find sessions read shift hold at FF at worst
 +3.9 ps, where sign-off read -6.1 ps on 16 endpoints. On ``top_route_4`` the

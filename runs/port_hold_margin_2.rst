@@ -1,5 +1,5 @@
 port_hold_margin_2: hold and slew margins at global route, by mode and path kind
-===============================================================================
+================================================================================
 
 ``port_hold_margin_1`` set the global route's hold margin from the functional
 session and from shift figures that the flow's timers could not see in full

@@ -1,5 +1,5 @@
 port_route_4: the partition with correlated timers, shift hold at global route and the ECO routed
-==================================================================================================
+=================================================================================================
 
 ``make gds-nap_port`` from synthesis (RTL of c9517f6, flow of f652f2f for
 the stages to detailed routing, 0bb4940 for the ECO), stages on 4 threads
@@ -97,8 +97,9 @@ detailed route took four attempts:
      - DRT-1231 at ``u_pkt.g_store[4].row[146]/SE`` and
        ``u_link_tx.link_tx_flit[126]/SE`` (the pin of ``port_route_3``)
    * - 4
-     - slew repair to the limit, not 10% inside it (committed with the
-       record)
+     - 0bb4940 with the slew repair taken to the limit, not 10% inside it
+       (82584a3 also keeps the hold cells and the placement statuses,
+       found at the top afterwards)
      - 236, with the four stopped flops' nets
      - 0 violations after 7 passes (1,061 / 686 / 687 / 14 / 2 / 2 / 0)
 
@@ -129,9 +130,35 @@ Final stage (SS, the flow's own extraction)::
 Sign-off
 --------
 
-SIGNOFF_SECTION
+``signoff run signoff/nap_port.toml -j 6 --record`` on the final database,
+with the shift hold and slew rows taken out of ``signoff/pending``::
+
+    SIGNOFF PASS nap_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Figures: setup +34.9 ps, hold +4.8 ps (worst over func and shift at SS,
+TT and FF), slew and capacitance within the limits, clock latency 335.0 ps,
+clock skew 73.5 ps, port skew 22.1 ps, clock slew 31.1 ps, IR drop 0.48%,
+drc 0 violations, lvs, equiv and rtl pass, bench 1,000 flits per 1,000
+cycles each way, coverage 99.9% of lines and 99.6% of branches, mutants
+90% and 95% of control. The first sign-off run of this layout, with the
+old rows still listed, failed only on those rows (nothing failed under
+them) and was stopped.
+
+Own checks on the same databases: ``check-targets-nap_port`` passes in
+both modes at SS and TT (insertion 387.0 / 377.6 / 339.1 ps, skew 73.5 ps
+over all clock pins and 55.9 ps on the worst path, clock slew 36.2 ps,
+utilization 62.32%, SLVT 6.40%); ``scan-sim-nap_port`` passes on all 16
+chains.
 
 Not run or not checked
 ----------------------
 
-NOT_CHECKED
+- The partition's noc_clk registers reach 387.0 ps behind the pin, over
+  the plan's 380 ps budget for the latest register (the mean, 335.0 ps, is
+  within its 340 ps). The hierarchy's insertion target is missed by this
+  and the trunk together (``flat_4``).
+- ``make`` has not run the ECO stage end to end on this partition; the
+  last two of its four attempts ran by hand.
+- Whether attempt 4 routed because of the slew repair to the limit or
+  because the four stopped flops' nets were routed again is not
+  separated.

@@ -321,6 +321,56 @@ routing. RTL commits are those of this repository.
      - not applicable
      - not applicable
      - pass
+   * - ``eco_correlation_1`` (`eco_correlation_1.rst`_)
+     - c9517f6
+     - both
+     - the ECO's hold timer against sign-off's, FF
+     - not applicable
+     - not applicable
+     - equal on the 50 worst of each mode after the fix
+     - not applicable
+     - not applicable
+     - cause: clock gate arc condition
+   * - ``port_hold_margin_2`` (`port_hold_margin_2.rst`_)
+     - c9517f6
+     - nap_port
+     - global-route estimate against extracted hold, by path kind
+     - not applicable
+     - not applicable
+     - 99th percentile 3.6 / 8.2 ps, scan inputs 22.0 ps
+     - not applicable
+     - not applicable
+     - margins 10 ps, scan inputs 25 ps, slew 15%
+   * - ``port_route_4`` (`port_route_4.rst`_)
+     - c9517f6
+     - nap_port
+     - GDS with ECO; SIGNOFF PASS
+     - setup +34.9 (sign-off, SS)
+     - 0
+     - +4.8 (worst over modes and corners)
+     - 0
+     - 0
+     - 75,267 cells synthesized; die 18,510 um2
+   * - ``top_route_5`` (`top_route_5.rst`_)
+     - c9517f6
+     - nap_top
+     - GDS with two ECO rounds
+     - passes in both modes (+46.4 in the flow's final stage)
+     - 0
+     - passes in both modes
+     - 0
+     - 0
+     - die 121,048 um2; slew 10 pins, clock slew open
+   * - ``flat_4`` (`flat_4.rst`_)
+     - c9517f6
+     - both
+     - flat timing, func and shift at SS, TT, FF
+     - +56.6 / +34.8 / +322.9 (SS)
+     - 0
+     - +8.8 at SS, +5.0 at FF
+     - not applicable
+     - not applicable
+     - insertion 634.8 ps, spread 105.8 ps
 
 .. _port_place_1.rst: port_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
@@ -352,3 +402,8 @@ routing. RTL commits are those of this repository.
 .. _top_route_4.rst: top_route_4.rst
 .. _flat_3.rst: flat_3.rst
 .. _reset_sim_3.rst: reset_sim_3.rst
+.. _eco_correlation_1.rst: eco_correlation_1.rst
+.. _port_hold_margin_2.rst: port_hold_margin_2.rst
+.. _port_route_4.rst: port_route_4.rst
+.. _top_route_5.rst: top_route_5.rst
+.. _flat_4.rst: flat_4.rst

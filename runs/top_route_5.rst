@@ -58,7 +58,38 @@ SS +16.4 ps. Detailed route: 0 violations.
 ECO
 ---
 
-TOP_ECO
+Two rounds on the extracted routed database, margin 10 ps, views of
+``port_route_4``'s final database. The first version of this pass's ECO
+ran twice more before these (logs kept out of the record): its slew repair
+swapped hold cells for buffers (HB4xp67 to BUFx2 on
+``u_port1/tbl_wr_data[24]``, 50 ps of hold lost) and its second round
+moved 339 taps, so the ECO now keeps the hold cells and every cell's own
+placement status. Final version:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - listed at FF, func / shift
+     - listed at TT / SS
+     - delay cells, cells changed, nets routed again
+     - route passes (violations), time
+   * - 1
+     - 356 / 149
+     - 9 and 9 / 2 and 2
+     - 383, 448, 876
+     - 4,037 / 252 / 192 / 19 / 0, 586 s, 10.6 GB
+   * - 2
+     - 31 / 8
+     - 0 / 0
+     - 29, 33, 66
+     - 268 / 6 / 8 / 0, 499 s, 9.7 GB
+
+Final stage (SS, the flow's own extraction)::
+
+    worst slack max 46.42, min 18.20 ps
+    noc_clk registers 32 min 221.6 mean 524.8 max 576.2
+    clk_div2 registers 3356 min 539.7 mean 598.0 max 642.0
 
 Sign-off
 --------

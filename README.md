@@ -10,17 +10,18 @@ behind bit-sliced, time-slotted crossbars), the four destination tables
 (`fakeregfile_64x64`), the top divider, the reset controller and a register
 port on its own clock.
 
-![nap_top routed: four partitions on the south, buffer slices and tables in the band, 616.7 x 196.3 um (run top_route_4)](doc/images/nap_top_route.png)
+![nap_top routed: four partitions on the south, buffer slices and tables in the band, 616.7 x 196.3 um (run top_route_5)](doc/images/nap_top_route.png)
 
-The design is **not signed off**. Both levels were routed again to GDS in
-this pass (runs `port_route_3` and `top_route_4`, RTL of c9517f6, flow and
-constraints up to 9ee6e09 as each record states). The partition's sign-off
-run fails on shift hold (up to -6.1 ps at FF on 16 endpoints) and on slew
-(22 pins up to 342 ps); the top's passes sdc, exceptions, constrained and
-crossings for the first time and fails on the register side's shift clock
-branch, a scan-only crossing, capacitance left by its ECO, and the
-partition's verdict. Every miss stands in `signoff/pending` and under Open
-below.
+The partition is **signed off**: `signoff run signoff/nap_port.toml` gives
+SIGNOFF PASS on `port_route_4` (commit 82584a3 records it). The top, and so
+the design, is **not signed off**. On `top_route_5` the top's sign-off run
+passes slack in every mode and corner, placement, drc, lvs and the rest, and
+fails on slew at 10 pins (up to 337 ps against 320) and on clock slew at the
+register side; the design's hierarchy insertion and skew (flat timing) miss
+as well. Every miss stands in `signoff/pending` and under Open below. Both
+layouts come from one pass in which the flow's stages were changed while it
+ran, so the databases are not yet what one `make signoff` from a clean
+checkout gives; the run records say which commit built which stage.
 
 ## Documents
 
@@ -103,102 +104,99 @@ review finding or a failing test (commits 9eab1e1 and 5418118):
 
 ## Targets and results
 
-Figures come from the runs named: `port_route_3` and `top_route_4` on RTL
-c9517f6 with the flow and constraints their records name, `flat_3` on those
-two layouts, and earlier runs where stated. Timing is at SS with 5% derates
-and the specification's uncertainty; sign-off figures are from `signoff run`.
+Figures come from the runs named: `port_route_4` and `top_route_5` on RTL
+c9517f6 with the flow their records name (commits f652f2f to 82584a3),
+`flat_4` on those two layouts, and earlier runs where stated. Timing is at
+SS with 5% derates and the specification's uncertainty; sign-off figures
+are from `signoff run`.
 
 | target | specification | result | run |
 |---|---|---|---|
-| link rate, workload | 995 flits per 1000 cycles, tx and rx | 1000 tx, 1000 rx | `port_route_3` (sign-off bench) |
+| link rate, workload | 995 flits per 1000 cycles, tx and rx | 1000 tx, 1000 rx | `port_route_4` (sign-off bench) |
 | short packets | 500 / 750 / 1000 for 1 / 2 / 3 payload flits | 500 / 750 / 1000 | `short_rate_1` |
 | read latency | at most 6 clk_div2 cycles after the bank slot | 4 on every read of the bench | bench-disable-race build |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches (partition) | `port_route_3` |
-| mutants | 85% of all, 70% of control | partition 27 of 30, 19 of 20; top passes | `port_route_3`, `top_route_4` |
-| credit-flit share, two-way traffic | well under 1% (plan) | 1.9% (open) | `bench_1` |
-| partition setup | no negative slack | +26.0 ps at SS | `port_route_3` |
-| partition hold | no negative slack | func passes at SS, TT and FF (+1.3 ps at FF); shift -1.6 / -3.6 / -6.1 ps at SS / TT / FF on 2 / 3 / 16 endpoints (open) | `port_route_3` |
-| partition slew | Liberty and SDC limits | 22 pins over 320 ps, worst 342 ps at SS (open) | `port_route_3` |
-| partition size | 75,000 cells planned | 75,267 synthesized | `port_route_3` |
-| partition utilization | 62% as placement starts | 62.32% (core 142.8 x 125.6 um) | `port_route_3` |
-| partition die | at most 18,600 um2 | 18,510 um2 (144.936 x 127.710 um) | `port_route_3` |
-| top die | at most 121,500 um2 | 121,048 um2 (616.680 x 196.290 um) | `top_route_4` |
-| channels | at most 10 um | 8.0 um | `top_route_4` |
-| SLVT share | at most 35% | partition 6.41%, top 10.75% | `port_route_3`, `top_route_4` |
-| insertion, partition alone | (within the top's budget of 380 ps) | 385.2 / 376.0 / 342.4 ps (noc_clk / clk_div2 / clk_div4) from its pin | `port_route_3` |
-| insertion from the top pin | 595 ps noc_clk, 714 ps divided | top registers 576.5 / 638.4 ps (noc_clk / clk_div2); over the whole hierarchy 637.1 ps on partition noc_clk registers (open) | `top_route_4`, `flat_3` |
-| skew within a partition | 80 ps | 73.1 ps over all register clock pins, 56.3 ps on the worst path | `port_route_3` |
-| skew across the hierarchy | 100 ps | top registers 80.0 / 79.9 ps (all / worst path) in func, 303.9 / 301.7 ps in shift (open); whole hierarchy 129.1 / 113.6 ps in func (open) | `top_route_4`, `flat_3` |
-| clock slew | 60 ps at TT (kit), built for SS | partition 36.0 ps at SS; top register side 146.8 ps at SS, 142.4 ps at TT on 6 pins (open) | `port_route_3`, `top_route_4` |
-| static IR drop | 1.5% a level | partition 0.41% (VDD), 0.48% (VSS); top passes | `port_route_3`, `top_route_4` |
-| DRC, LVS, antenna | as a stock block | drc and lvs pass at both levels; 0 routing violations, no antenna violation | `port_route_3`, `top_route_4` |
-| dividers in phase, four-state reset | shown in Icarus | pass (netlists of `port_route_3` and `top_route_4`) | `reset_sim_3` |
-| scan shift | every chain | partition 16 of 16, top 72 of 72 on the routed netlists | `port_route_3`, `top_route_4` |
-| flat timing | no negative slack | hold +11.5 ps at SS, -0.9 ps at FF; setup -95.7 ps on 3 clk_div2 endpoints; shift not reported (open) | `flat_3` |
-| views against flat timing | within 10 ps on crossing paths | within 4 ps on the 54 worst crossing paths at SS and FF | `views_flat_1` |
-| sign-off | SIGNOFF PASS | partition SIGNOFF FAIL (slack, electrical); top SIGNOFF FAIL (below) | `port_route_3`, `top_route_4` |
-
-The top's sign-off run (`top_route_4`) passed lock, placement, size,
-structure, design, grid, equiv, parasitics, corners, crossings, power, rtl,
-lvs, routing, coverage, macros, bench, ir, gatesim and constrained; sdc and
-exceptions failed only on pending rows that no longer match a miss (the
-fabric constraints are now accepted), and those rows are removed. Open:
-slack, electrical, clocks and levels, each in `signoff/pending`.
+| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches (partition) | `port_route_4` |
+| mutants | 85% of all, 70% of control | partition 90% and 95%; top passes | `port_route_4`, `top_route_5` |
+| credit-flit share, two-way traffic | well under 1% (plan) | 1.9% (open) | `port_route_4` (sign-off bench) |
+| partition setup and hold | no negative slack | setup +34.9 ps, hold +4.8 ps (worst over func and shift, SS, TT and FF) | `port_route_4` |
+| partition slew, capacitance | Liberty and SDC limits | pass | `port_route_4` |
+| top setup and hold | no negative slack | pass in func and shift at SS, TT and FF | `top_route_5` |
+| top slew | Liberty and SDC limits | 10 pins over 320 ps, worst 337.3 ps (open) | `top_route_5` |
+| partition size | 75,000 cells planned | 75,267 synthesized | `port_route_4` |
+| partition utilization | 62% as placement starts | 62.32% (core 142.8 x 125.6 um) | `port_route_4` |
+| partition die | at most 18,600 um2 | 18,510 um2 (144.936 x 127.710 um) | `port_route_4` |
+| top die | at most 121,500 um2 | 121,048 um2 (616.680 x 196.290 um) | `top_route_5` |
+| channels | at most 10 um | 8.0 um | `top_route_5` |
+| SLVT share | at most 35% | partition 6.40%, top 12.07% | `port_route_4`, `top_route_5` |
+| insertion, partition alone | (the plan's budget: 340 ps mean, 380 ps latest) | 387.0 / 377.6 / 339.1 ps latest (noc_clk / clk_div2 / clk_div4), 335.0 ps mean (noc_clk) from its pin (open against the plan) | `port_route_4` |
+| insertion from the top pin | 595 ps noc_clk, 714 ps divided | top registers 576.1 / 642.3 ps (noc_clk / clk_div2); over the whole hierarchy 634.8 ps on partition noc_clk registers (open) | `top_route_5`, `flat_4` |
+| skew within a partition | 80 ps | 73.5 ps over all register clock pins, 55.9 ps on the worst path | `port_route_4` |
+| skew across the hierarchy | 100 ps | top registers 88.5 / 72.8 ps (all / worst path) in func, 94.6 / 80.5 ps in shift; whole hierarchy 105.8 ps in func and 112.4 ps in shift over all registers (open), 91.6 ps on the worst shift path | `top_route_5`, `flat_4` |
+| clock slew | 60 ps at TT (kit), built for SS | partition 36.2 ps at SS; top register side 176.4 ps at SS (open) | `port_route_4`, `top_route_5` |
+| static IR drop | 1.5% a level | partition 0.48%; top passes | `port_route_4`, `top_route_5` |
+| DRC, LVS, antenna | as a stock block | drc and lvs pass at both levels; 0 routing violations | `port_route_4`, `top_route_5` |
+| dividers in phase, four-state reset | shown in Icarus | pass | `reset_sim_3`, run again in this pass on the same synthesized netlists |
+| scan shift | every chain | partition 16 of 16, top 72 of 72 on the routed netlists | `port_route_4`, `top_route_5` |
+| flat timing | no negative slack, every endpoint constrained | every slack passes in func and shift at SS, TT and FF (worst hold +5.0 ps at FF); 2,960 endpoints unconstrained in func at TT and FF (open, not traced) | `flat_4` |
+| ECO timer against sign-off | within 1 ps | equal on the failing and 50 worst endpoints of each mode at FF, both levels | `eco_correlation_1` |
+| sign-off | SIGNOFF PASS | partition SIGNOFF PASS; top TOP_VERDICT | `port_route_4`, `top_route_5` |
 
 ## Closed and open
 
 Closed in this pass (each with its run):
 
-- The partition's divider gate slew (65.9 ps before): a root buffer at the
-  clock pin; registers 36.0 ps at SS (`port_route_3`).
-- The partition's functional hold at every corner, with the global route's
-  hold margin derived from data (`port_hold_margin_1`).
-- The views against flat timing: flat timing now reads the nets that cross
-  a partition pin, and the views carry early arcs, the trunk's clock slew
-  and derated, slew-tabled checks (`views_flat_1`); flat hold at SS went
-  from -110.6 ps to +11.5 ps.
-- The top's fabric constraints: timed on noc_clk with 4/3-cycle multicycles,
-  proved by a bench assertion (`tb/nap_fabric_phase.sv`); sign-off's sdc and
-  exceptions checks accept them. The old output multicycles had matched no
-  path only in sign-off's count, whose path search with a clock-only
-  `-from` and a `-through` found nothing once arrivals were current.
-- The top's functional clock tree: a clk_div2 spine, lockups within the
-  limit; insertion 576.5 ps (noc_clk) and skew 80.0 ps among the top's
-  registers (`top_route_4`).
-- The top divider's unused clk_div4 gate is gone (RTL).
-- The ECO stage is in the chain to GDS at both levels and routes in the
-  session that makes its edits; it routed the top clean.
-- Flat timing runs func and shift at SS, TT and FF and finds the register
-  clock multiplexer's select pins by cell function.
-- The scan chains end by their ports.
+- The flow's timers against sign-off's. The kit's clock gates carry a
+  condition on their clock arcs under which OpenSTA passes no edge once
+  ENA or SE is held at 1, so every divided and gated register went
+  untimed in the flow's shift sessions. The flow now reads copies of the
+  sequential views without it, byte-equal to sign-off's, and the ECO's
+  hold figures equal sign-off's (`eco_correlation_1`).
+- Partition shift hold and slew: global route repairs hold in a shift
+  session too, with 15 ps more on the scan inputs, and slew with a 15%
+  margin (`port_hold_margin_2`); the ECO listed 106 shift endpoints at FF
+  and mended them. `port_route_4` is SIGNOFF PASS.
+- The partition ECO's route: it now routes only the edited nets, records
+  an instance the router stops on (DRT-1231) and runs again with its nets
+  routed too; the fourth attempt routed clean (`port_route_4`).
+- The top's scan crossing (-330 ps): the chains reach the register side
+  from clk_div2 flops and leave it to them, and the stitch fails on any
+  noc_clk to register clock step.
+- The top's shift branch: with the select gate beside the multiplexer,
+  shift hold passes and shift skew is 94.6 / 80.5 ps (was 303.9 / 301.7).
+- The 1.65 ns slew at `_16733_/B`: it was the scan_mode net, unbuffered
+  under case analysis; the top now buffers its test controls and frees
+  them for slew repair.
+- The flat clk_div2 setup miss of -95.7 ps: real, and sign-off read it too;
+  the ECO's slew repair had used HB1xp67 delay cells as wire repeaters on
+  the register bus. The ECO keeps the level's barred cells barred.
+- The ECO's capacitance misses: gone with the same change.
+- Top functional hold at FF: passes, with a 10 ps ECO margin taken from the
+  residual and a second ECO round; the ECO keeps global route's hold cells
+  (its slew repair had swapped an HB4xp67 for a BUFx2).
+- The trunk arms: the partition clock pins now arrive within 6 ps of each
+  other over the hierarchy (about 30 ps in `flat_3`), by a pad at global
+  route on the early pins.
+- Flat timing in shift: the sessions hold the test controls as the SDC
+  does and run to their reports at SS, TT and FF.
 
 Open, each with its figure and cause:
 
-- Partition shift hold (-6.1 ps at FF on 16 endpoints, scan input to
-  `u_tbl_ctl.tbl_rd_addr[2]`) and slew (22 pins, up to 342 ps): the ECO
-  lists and would mend them, but its detailed route on the partition
-  stopped on DRT-1231 at an untouched scan-enable pin, twice, and the final
-  stage ran on the routed database by hand (`port_route_3`).
-- The register side in shift: its clock multiplexer's noc_clk select gate
-  stood near the band centre and drove 300 um to the multiplexer, giving
-  1.65 ns of slew there, 146.8 ps at the register side's clock pins, shift
-  skew of 303.9 ps and shift hold of -203 ps. The tree stage now places the
-  gate beside the multiplexer; that change has run through the tree and
-  global route only (`top_route_4`).
-- A scan-only crossing from noc_clk lockups into the register side's scan
-  inputs misses setup by 330 ps in func, since the chains now walk the
-  register side first and nothing bounds noc_clk to cfg_clk.
-- The top's ECO left 87 pins over the capacitance limit (its slew repair
-  timed new buffers without their wires).
-- Insertion over the whole hierarchy: partition noc_clk registers reach
-  637.1 ps from the top pin, the trunk's middle repeaters having made the
-  pin arrival later than the plan's 220 ps; skew over the hierarchy 129.1 ps
-  in flat timing (`flat_3`).
-- Flat timing in shift ends without a report after the first select pin;
-  flat setup reads -95.7 ps on 3 clk_div2 endpoints that sign-off's view
-  session passes.
-- `make signoff` was not run in one piece; from the stage times it would
-  take about 4.5 hours (`top_route_4`), and release 1.0 waits for it.
+- Top slew: 10 pins up to 337.3 ps at SS, weak top cells driving partition
+  input pins that neither slew repair mended (`top_route_5`).
+- Top clock slew on the register side: 176.4 ps at SS at the reset
+  controller's cfg_clk synchroniser, which stands at the band centre, 90 um
+  from the register port's clock tree (`top_route_5`).
+- Insertion over the hierarchy: 634.8 ps against 595 ps, the partition's
+  own latest register at 387 ps and its pin at 247 ps; the plan's budget of
+  220 + 380 ps does not leave the 15 ps it names.
+- Skew over the hierarchy: 105.8 ps in func and 112.4 ps in shift over all
+  registers, the top's own clk_div2 leaves reaching 642.3 ps against the
+  partitions' earliest at 536.5 ps (`flat_4`).
+- The pass did not run as one `make`: stages were changed while later ones
+  ran, the partition ECO's last two attempts were started by hand, and the
+  top was built against the previous partition's views. One `make signoff`
+  from a clean checkout has still to be run; from the stage times it takes
+  about five hours.
 - Credit flits take 1.9% of the links in the workload, over the plan's 1%.
 - The register files have a typical view only (derated 10%), so every
   figure that rests on them is an estimate.
