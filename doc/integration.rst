@@ -189,8 +189,9 @@ M8. Below them the top has M5 and M6 straps at 5.4 um and M1 and M2 rails,
 the M7 straps cross the partitions' own M6 power pins, and each register
 file has an M5 grid from its M4 pins.
 
-The sign-off runs read 210.1 mW for the top (``top_route_4``) and 21.3 mW
-for one partition (``port_route_3``), at TT on the bench's workload. Both rest on the register files'
+The sign-off runs read 125.6 mW for the top (``top_route_5``; 210.1 mW in
+``top_route_4``, a change not traced) and 21.3 mW for one partition
+(``port_route_4``), at TT on the bench's workload. Both rest on the register files'
 assumed power (3 mW per buffer macro, 1.5 mW per table macro).
 
 The static IR-drop limit is 3% a rail. The specification splits all of it
@@ -247,30 +248,30 @@ Liberty views give.
      - run
    * - noc_clk, top pin to the top's registers
      - 595 ps
-     - 576.5 ps latest
-     - ``top_route_4``
+     - 576.1 ps latest
+     - ``top_route_5``
    * - clk_div2, top pin to the top's registers
      - 714 ps
-     - 638.4 ps latest
-     - ``top_route_4``
+     - 642.3 ps latest
+     - ``top_route_5``
    * - noc_clk, top pin to every register of the hierarchy
      - 595 ps
-     - 637.1 ps latest (partitions 0 and 1)
-     - ``flat_3``
+     - 634.8 ps latest (partition 1)
+     - ``flat_4``
    * - clk_div4, top pin to every register
      - 714 ps
-     - 575.9 ps latest
-     - ``flat_3``
+     - 568.3 ps latest
+     - ``flat_4``
    * - noc_clk / clk_div2 / clk_div4, partition pin to its registers
      -
-     - 385.2 / 376.0 / 342.4 ps latest
-     - ``port_route_3``
+     - 387.0 / 377.6 / 339.1 ps latest
+     - ``port_route_4``
 
 The partitions' noc_clk registers miss the insertion target over the whole
-hierarchy, because the trunk's west arm came out about 30 ps slower than the
-east one and the trunk as a whole later than planned (README, Open). The
-chip should expect the measured figures in this delivery and plan its spine
-for the targets.
+hierarchy by 39.8 ps: each partition's latest register is 387 ps behind its
+pin and the four pins arrive at about 247 ps, now within 7 ps of each other
+(README, Open). The chip should expect the measured figures in this
+delivery and plan its spine for the targets.
 
 Divider phase and ``div4_sync``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

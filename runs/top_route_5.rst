@@ -94,4 +94,53 @@ Final stage (SS, the flow's own extraction)::
 Sign-off
 --------
 
-TOP_SIGNOFF
+``signoff run signoff/nap_top.toml -j 6 --record`` on the final database
+and the views of ``port_route_4``'s final database::
+
+    SIGNOFF FAIL nap_top (not signed off): 25 passed; failed: slack, electrical; open: clocks, levels
+
+That run started with the pending rows of ``top_route_4``: slack and
+electrical failed only because rows under which nothing fails any more
+were still listed (setup, hold and capacitance), and levels was open
+because the partition's passing run had not yet ended. With the rows
+brought up to date, ``signoff run --only slack,electrical,clocks,levels``
+gave slack PASS and levels PASS, and electrical and clocks OPEN (their
+failures are the rows below); an ``--only`` run ends SIGNOFF PARTIAL. A
+whole run with the present rows was not repeated for time.
+
+Passed: lock, size, placement, structure, design, grid, crossings,
+parasitics, corners, rtl, bench, lvs, coverage, power, routing, macros, ir,
+constrained, exceptions, sdc, gatesim, mutants, drc, goals, equiv. Slack
+passes in func and shift at SS, TT and FF (setup +46.4 ps, hold +9.3 ps).
+Open:
+
+- slew: 10 pins over 320 ps at SS, worst 337.3 ps at ``place16553/Y``
+  (BUFx2) and 336.9 ps at ``_15182_/Y`` (INVx1), top cells that drive
+  partition input pins; global route left 323.4 ps after its last repair
+  and the ECO did not mend them;
+- clock slew: 172.3 ps at TT on 5 register-side pins
+  (``u_rst_ctl.u_cfg_sync.meta``): the register clock's leaf
+  ``clkbuf_4_10_0_reg_clk`` at x = 193 um drives flops from x = 174 to
+  289 um, the reset controller's cfg_clk synchroniser at the band centre
+  among them. ``top_route_4`` blamed the select gate for the same pins.
+
+Figures: power 125.6 mW at TT on the bench's workload (210.1 mW in
+``top_route_4``; the change was not traced), IR drop 0.81%, clock latency
+598.3 ps and skew 107.1 ps as sign-off counts them for the top's own
+registers, port skew 41.7 ps, coverage 100% of lines and branches, mutants
+86.7% and 90% of control.
+
+Own checks: ``check-targets-nap_top`` fails only on clock slew (176.4 ps
+at SS, the leaf above) and passes insertion (576.1 / 642.3 ps), skew
+(88.5 / 72.8 ps in func, 94.6 / 80.5 ps in shift), channels (8.0 um) and
+SLVT (12.07%); ``scan-sim-nap_top`` passes on all 72 chains.
+
+Not run or not checked
+----------------------
+
+- The run did not come from one ``make``: the layout was built against
+  the previous partition's views, and its ECO against views of this
+  partition before the partition's own ECO.
+- The two ECO rounds of the first ECO version (which moved the taps and
+  swapped hold cells) are not in this record's figures; their databases
+  were replaced.

@@ -139,7 +139,7 @@ are from `signoff run`.
 | scan shift | every chain | partition 16 of 16, top 72 of 72 on the routed netlists | `port_route_4`, `top_route_5` |
 | flat timing | no negative slack, every endpoint constrained | every slack passes in func and shift at SS, TT and FF (worst hold +5.0 ps at FF); 2,960 endpoints unconstrained in func at TT and FF (open, not traced) | `flat_4` |
 | ECO timer against sign-off | within 1 ps | equal on the failing and 50 worst endpoints of each mode at FF, both levels | `eco_correlation_1` |
-| sign-off | SIGNOFF PASS | partition SIGNOFF PASS; top TOP_VERDICT | `port_route_4`, `top_route_5` |
+| sign-off | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL in its whole run, which still listed the previous rows; with the rows brought up to date slack and levels pass and only electrical (slew) and clocks (clock slew) stay open | `port_route_4`, `top_route_5` |
 
 ## Closed and open
 
