@@ -12,9 +12,9 @@ port on its own clock.
 
 ![nap_top routed: four partitions on the south, buffer slices and tables in the band, 616.7 x 196.3 um (run top_route_5)](doc/images/nap_top_route.png)
 
-The partition is **signed off**: `signoff run signoff/nap_port.toml` gives
-SIGNOFF PASS on `port_route_4` (commit 82584a3 records it). The top, and so
-the design, is **not signed off**. On `top_route_5` the top's sign-off run
+The design is **not signed off**. The partition's own sign-off run passes:
+`signoff run signoff/nap_port.toml` gives SIGNOFF PASS on `port_route_4`
+(commit 82584a3 records it). The top does not pass. On `top_route_5` the top's sign-off run
 passes slack in every mode and corner, placement, drc, lvs and the rest, and
 fails on slew at 10 pins (up to 337 ps against 320) and on clock slew at the
 register side; the design's hierarchy insertion and skew (flat timing) miss
