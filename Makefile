@@ -8,8 +8,9 @@ include flow/kit_libs.mk
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # Detailed routing, the longest serial step, runs on more threads than the
-# rest. A route repeats exactly only at the same count.
-ROUTE_THREADS = 8
+# rest. A route repeats exactly only at the same count. Twelve threads keep
+# the partition ECO inside the 48 GB (28 GB on 8 threads in port_route_4).
+ROUTE_THREADS = 12
 TIMED = /usr/bin/time -f '%e s, %M kB'
 SLVT_LIMIT_PCT = 35
 

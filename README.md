@@ -74,7 +74,7 @@ does not measure.
 
 Every stage saves its database under `build/<level>/`, and the next stage
 starts from it. `make views` gathers the hand-off views. Stages run on 4
-threads and detailed routing on 8 (`ROUTE_THREADS` in the Makefile); a
+threads and detailed routing on 12 (`ROUTE_THREADS` in the Makefile); a
 route repeats exactly only at the same count. The partition's detailed
 route is the longest serial step.
 
