@@ -15,6 +15,8 @@ clock_view_tt = typical
 clock_view_ff = fast
 clock_clocks_func = noc_clk clk_div2 clk_div4
 clock_clocks_shift = noc_clk
+# The top's divider has no clk_div4 gate, so its SDC defines no clk_div4.
+clock_clocks_nap_top_func = noc_clk clk_div2
 clock_async_nap_top_func = cfg_clk
 
 # Mode and corner of a pattern's stem, such as func_ss
@@ -24,7 +26,7 @@ clock_corner = $(lastword $(subst _, ,$*))
 # $(1) level, $(2) database stem, $(3) output folder, $(4) further Liberty, $(5) further settings
 clock_run = mkdir -p $(3) && CLOCK_LEVEL=$(1) CLOCK_MODE=$(clock_mode) CLOCK_CORNER=$(clock_corner) \
   CLOCK_ODB=$(2).odb CLOCK_SPEF=$(2).spef CLOCK_SDC=sdc/$(1).$(clock_mode).sdc \
-  CLOCK_LIBS="$(call asap7_libs,$(clock_kit_$(clock_corner))) $(4)" CLOCK_CLOCKS="$(clock_clocks_$(clock_mode))" \
+  CLOCK_LIBS="$(call asap7_libs,$(clock_kit_$(clock_corner))) $(4)" CLOCK_CLOCKS="$(or $(clock_clocks_$(1)_$(clock_mode)),$(clock_clocks_$(clock_mode)))" \
   CLOCK_ASYNC_CLOCKS="$(clock_async_$(1)_$(clock_mode))" CLOCK_OUT=$(3) ASAP7_DIR=$(ASAP7_DIR) $(5) \
   $(TIMED) -o $(3)/$(1)_$*.time $(CLOCK_OPENROAD) scripts/clock_report.tcl > $(3)/$(1)_$*.log 2>&1 \
   || { grep -E '^(FAIL|Error)' $(3)/$(1)_$*.log; exit 1; }
