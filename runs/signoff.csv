@@ -24,13 +24,13 @@ nap_top,bench_tx_flits_per_kcycle,1000
 nap_top,cell_area_um2,3822.23
 nap_top,core_area_um2,119297
 nap_top,die_area_um2,121048
-nap_top,excepted_endpoints,9674
+nap_top,excepted_endpoints,9678
 nap_top,exceptions,22
 nap_top,hold_slack_ns,0.009281
 nap_top,max_delays_ns,13
 nap_top,multicycles,7
 nap_top,period_ns,1
-nap_top,power_mw,125.615
+nap_top,power_mw,210.444
 nap_top,setup_slack_ns,0.046419
 nap_top,synth_cells,12006
 nap_top,timed_endpoints,31905
