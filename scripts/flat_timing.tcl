@@ -114,6 +114,31 @@ proc create_generated_clock {args} {
   set clock_name [lindex $args [expr {[lsearch -exact $args -name] + 1}]]
   puts "generated clock $clock_name on [join [lmap pin $pins {get_full_name $pin}] {, }]"
   create_top_generated_clock {*}[lrange $args 0 end-1] $pins
+  if {$clock_name eq "clk_div2"} {
+    create_partition_div4
+  }
+}
+
+# The top has no clk_div4 register, so its SDC defines no clk_div4. Timed
+# flat, each partition's fabric registers take the clock their own SDC
+# defines, on the divider gate of each copy. It is defined together with
+# clk_div2, ahead of the SDC's port budgets: defined later, it took over
+# the fabric register that at_mean_arrival had chosen as noc_clk's
+# reference at TT and FF, and left every port budget on it unclocked.
+proc create_partition_div4 {} {
+  global mode partitions
+  if {$mode ne "func" || [llength [get_clocks -quiet clk_div4]]} {
+    return
+  }
+  set div4_pins {}
+  foreach copy $partitions {
+    lappend div4_pins {*}[get_pins $copy/u_clkdiv.g_div4.u_gate_div4.u_icg/GCLK]
+  }
+  if {[llength $div4_pins] != [llength $partitions]} {
+    puts "FAIL found [llength $div4_pins] partition clk_div4 divider gates, not [llength $partitions]"
+    exit 1
+  }
+  create_top_generated_clock -name clk_div4 -source [get_ports noc_clk] -edges {1 2 9} $div4_pins
 }
 
 # CONSTRAINTS AND PARASITICS
@@ -129,19 +154,11 @@ read_spef $::env(FLAT_BOUNDARY_SPEF)
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
-# The top has no clk_div4 register, so its SDC defines no clk_div4. Timed
-# flat, each partition's fabric registers take the clock their own SDC
-# defines, on the divider gate of each copy.
-if {$mode eq "func" && ![llength [get_clocks -quiet clk_div4]]} {
-  set div4_pins {}
-  foreach copy $partitions {
-    lappend div4_pins {*}[get_pins $copy/u_clkdiv.g_div4.u_gate_div4.u_icg/GCLK]
-  }
-  if {[llength $div4_pins] != [llength $partitions]} {
-    puts "FAIL found [llength $div4_pins] partition clk_div4 divider gates, not [llength $partitions]"
+if {$mode eq "func"} {
+  if {![llength [get_clocks -quiet clk_div4]]} {
+    puts "FAIL the SDC defined no clk_div2, so the partitions' clk_div4 was not defined"
     exit 1
   }
-  create_top_generated_clock -name clk_div4 -source [get_ports noc_clk] -edges {1 2 9} $div4_pins
   set_clock_uncertainty -setup 120 [get_clocks clk_div4]
   set_clock_uncertainty -hold 10 [get_clocks clk_div4]
   # The fabric launches its inputs on the noc_clk edge that div4_sync marks,
