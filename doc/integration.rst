@@ -8,9 +8,10 @@ controller and the register port. The chip sees only the top's pins, power
 straps and views. What the pins carry is specified in ``interface.rst``, and
 the sizes and budgets are derived in ``plan.rst``.
 
-Figures come from the runs named with them, as in the README. The block is
-not signed off (see the README, Open), so several of them miss their
-targets.
+These notes go with release 1.0, commit 6155d77. Figures come from the
+runs named with them, most from ``release_1``, the ``make signoff`` of that
+commit. The block is not signed off (README, Release 1.0), so several of
+them miss their targets.
 
 Outline
 -------
@@ -189,9 +190,9 @@ M8. Below them the top has M5 and M6 straps at 5.4 um and M1 and M2 rails,
 the M7 straps cross the partitions' own M6 power pins, and each register
 file has an M5 grid from its M4 pins.
 
-The sign-off runs read 125.6 mW for the top (``top_route_5``; 210.1 mW in
-``top_route_4``, a change not traced) and 21.3 mW for one partition
-(``port_route_4``), at TT on the bench's workload. Both rest on the register files'
+The sign-off runs read 210.4 mW for the top, the four partitions included,
+and 21.3 mW for one partition (``release_1``), at TT on the bench's
+workload. Both rest on the register files'
 assumed power (3 mW per buffer macro, 1.5 mW per table macro).
 
 The static IR-drop limit is 3% a rail. The specification splits all of it
@@ -207,23 +208,23 @@ the M7 pins.
      - run
    * - partition, from its M6 pins
      - 1.5% (10.5 mV)
-     - 0.50% (3.5 mV)
-     - ``port_route_1``
+     - 0.48% (3.4 mV)
+     - ``release_1``
    * - top, from the M7 pins to the partitions' M6 pins and the macros
      - 1.5% (10.5 mV)
-     - 0.75% (5.3 mV)
-     - ``top_route_3``
+     - 0.87% (6.1 mV)
+     - ``release_1``
    * - block, from the M7 pins
      - 3.0% (21 mV)
-     - 1.25% (8.8 mV)
+     - 1.35% (9.4 mV)
      -
    * - chip, up to the M7 pins
      - none
-     - 1.75% unused by the block
+     - 1.65% unused by the block
      -
 
 By the specification no drop is left for the chip. The chip must deliver
-both rails at the M7 pins at nominal voltage. The block measures 1.75% under
+both rails at the M7 pins at nominal voltage. The block measures 1.65% under
 its limit, but that margin rests on the assumed macro power, so we do not
 offer it to the chip until the split is changed in the specification.
 
@@ -248,29 +249,30 @@ Liberty views give.
      - run
    * - noc_clk, top pin to the top's registers
      - 595 ps
-     - 576.1 ps latest
-     - ``top_route_5``
+     - 600.6 ps latest
+     - ``release_1``
    * - clk_div2, top pin to the top's registers
      - 714 ps
-     - 642.3 ps latest
-     - ``top_route_5``
+     - 626.1 ps latest
+     - ``release_1``
    * - noc_clk, top pin to every register of the hierarchy
      - 595 ps
-     - 634.8 ps latest (partition 1)
-     - ``flat_4``
+     - 640.3 ps latest (partition 2)
+     - ``release_1`` (flat timing)
    * - clk_div4, top pin to every register
      - 714 ps
-     - 568.3 ps latest
-     - ``flat_4``
+     - 574.6 ps latest
+     - ``release_1`` (flat timing)
    * - noc_clk / clk_div2 / clk_div4, partition pin to its registers
      -
-     - 387.0 / 377.6 / 339.1 ps latest
-     - ``port_route_4``
+     - 387.1 / 377.5 / 339.9 ps latest
+     - ``release_1``
 
 The partitions' noc_clk registers miss the insertion target over the whole
-hierarchy by 39.8 ps: each partition's latest register is 387 ps behind its
-pin and the four pins arrive at about 247 ps, now within 7 ps of each other
-(README, Open). The chip should expect the measured figures in this
+hierarchy by 45.3 ps: each partition's latest register is 387 ps behind its
+pin and the four pins arrive at about 250 ps, within 8 ps of each other.
+The top pads its own registers to the partitions' arrival, so they miss by
+5.6 ps (README, Open). The chip should expect the measured figures in this
 delivery and plan its spine for the targets.
 
 Divider phase and ``div4_sync``
@@ -431,13 +433,16 @@ through port buffers only.
   ports, so a chip that joins these chains to chains on other clocks puts
   its own lockup latch at the join.
 - Shift is the only scan operation checked: all 72 chains shift on the
-  routed netlists (``scan_sim_1``, ``top_route_3``).
+  routed netlists (``release_1``).
 
 Views and corners
 -----------------
 
 ``make views`` builds the hand-off views of each level into one folder per
-level, with a manifest that lists every file.
+level (``build/nap_port/views``, ``build/nap_top/views``), with a manifest
+that lists every file. The views of release 1.0 are those that ``make
+views`` builds at commit 6155d77; ``runs/release_1.rst`` gives both
+manifests of that run, with each file's size.
 
 .. list-table::
    :header-rows: 1
@@ -492,6 +497,8 @@ Known limits
   table and the fabric. Other short lengths are held to the fabric limit
   that ``plan.rst`` derives (750 for 5 payload flits).
 - A reset of one cluster alone is not supported.
-- The block is not signed off. The partition misses hold by up to 7.1 ps,
-  the top's noc_clk insertion reads 615.6 ps on its lockup latches, and the
-  top's fabric constraints are not accepted by sign-off (README, Open).
+- The block is not signed off. The partition passes sign-off; the top
+  misses slew at 3 pins (331.4 ps against 320) and the register side's
+  clock slew (108.5 ps at TT against 60), and noc_clk insertion over the
+  hierarchy reads 640.3 ps against 595 (README, Open, and
+  ``doc/release_notes.rst``).

@@ -372,6 +372,17 @@ routing. RTL commits are those of this repository.
      - not applicable
      - insertion 634.8 ps, spread 105.8 ps
 
+   * - ``release_1`` (`release_1.rst`_)
+     - c9517f6
+     - both
+     - make signoff from a clean checkout of 6155d77: GDS of both levels with ECOs, sign-off, own checks, views
+     - partition +37.0, top +37.0 (sign-off, worst over modes and corners)
+     - 0
+     - partition +5.2, top +10.0
+     - 0
+     - 0
+     - partition SIGNOFF PASS; top open on slew (3 pins) and clock slew; flat insertion 640.3 ps
+
 .. _port_place_1.rst: port_place_1.rst
 .. _top_place_1.rst: top_place_1.rst
 .. _port_cts_1.rst: port_cts_1.rst
@@ -407,3 +418,4 @@ routing. RTL commits are those of this repository.
 .. _port_route_4.rst: port_route_4.rst
 .. _top_route_5.rst: top_route_5.rst
 .. _flat_4.rst: flat_4.rst
+.. _release_1.rst: release_1.rst

@@ -10,18 +10,21 @@ behind bit-sliced, time-slotted crossbars), the four destination tables
 (`fakeregfile_64x64`), the top divider, the reset controller and a register
 port on its own clock.
 
-![nap_top routed: four partitions on the south, buffer slices and tables in the band, 616.7 x 196.3 um (run top_route_5)](doc/images/nap_top_route.png)
+![nap_top routed: four partitions on the south, buffer slices and tables in the band, 616.7 x 196.3 um (run release_1)](doc/images/nap_top_route.png)
 
-The design is **not signed off**. The partition's own sign-off run passes:
-`signoff run signoff/nap_port.toml` gives SIGNOFF PASS on `port_route_4`
-(commit 82584a3 records it). The top does not pass. On `top_route_5` the top's sign-off run
-passes slack in every mode and corner, placement, drc, lvs and the rest, and
-fails on slew at 10 pins (up to 337 ps against 320) and on clock slew at the
-register side; the design's hierarchy insertion and skew (flat timing) miss
-as well. Every miss stands in `signoff/pending` and under Open below. Both
-layouts come from one pass in which the flow's stages were changed while it
-ran, so the databases are not yet what one `make signoff` from a clean
-checkout gives; the run records say which commit built which stage.
+Release 1.0 is commit 6155d77. It is **not signed off**. One `make
+signoff` from a clean checkout of that commit (run `release_1`) built both
+levels to GDS, ECOs included, and ran the `signoff` command and the
+project's own checks. The partition `nap_port` gives SIGNOFF PASS, also
+with the release bars (`signoff run --release`). The top `nap_top` passes
+slack in every mode and corner, drc, lvs, mutants and the rest, but stays
+open on slew at 3 pins (331.4 ps against 320) and on the clock slew of
+its register side (108.5 ps at TT against 60), and the hierarchy's noc_clk
+insertion (640.3 ps flat, against 595) misses as well. Each miss stands in
+`signoff/pending` and under Open below, after three routed attempts.
+Commits after 6155d77 change only documents, run records,
+`runs/signoff.csv`, `signoff/pending`, the top's clock report recipe and
+the flat timing session, none of which the layouts depend on.
 
 ## Documents
 
@@ -32,6 +35,7 @@ checkout gives; the run records say which commit built which stage.
 | `doc/design_review.rst` | the review table with the test or run that covers each row |
 | `doc/integration.rst` | notes for the chip team: outline, pins, power, clocks, resets, register handshake, scan, views, known limits |
 | `doc/models.rst` | the Murphi models of the link protocol and the table pipeline |
+| `doc/release_notes.rst` | release 1.0: what changed since the RTL freeze and what stays open |
 | `runs/runs.rst` | the table of runs, with a record of each |
 
 ## Running
@@ -104,47 +108,76 @@ review finding or a failing test (commits 9eab1e1 and 5418118):
 
 ## Targets and results
 
-Figures come from the runs named: `port_route_4` and `top_route_5` on RTL
-c9517f6 with the flow their records name (commits f652f2f to 82584a3),
-`flat_4` on those two layouts, and earlier runs where stated. Timing is at
-SS with 5% derates and the specification's uncertainty; sign-off figures
-are from `signoff run`.
+Figures come from `release_1` (commit 6155d77, `runs/release_1.rst`)
+unless another run is named. Timing is at SS with 5% derates and the
+specification's uncertainty; sign-off figures are from `signoff run`.
 
 | target | specification | result | run |
 |---|---|---|---|
-| link rate, workload | 995 flits per 1000 cycles, tx and rx | 1000 tx, 1000 rx | `port_route_4` (sign-off bench) |
+| link rate, workload | 995 flits per 1000 cycles, tx and rx | 1000 tx, 1000 rx | `release_1` (sign-off bench) |
 | short packets | 500 / 750 / 1000 for 1 / 2 / 3 payload flits | 500 / 750 / 1000 | `short_rate_1` |
 | read latency | at most 6 clk_div2 cycles after the bank slot | 4 on every read of the bench | bench-disable-race build |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches (partition) | `port_route_4` |
-| mutants | 85% of all, 70% of control | partition 90% and 95%; top passes | `port_route_4`, `top_route_5` |
-| credit-flit share, two-way traffic | well under 1% (plan) | 1.9% (open) | `port_route_4` (sign-off bench) |
-| partition setup and hold | no negative slack | setup +34.9 ps, hold +4.8 ps (worst over func and shift, SS, TT and FF) | `port_route_4` |
-| partition slew, capacitance | Liberty and SDC limits | pass | `port_route_4` |
-| top setup and hold | no negative slack | pass in func and shift at SS, TT and FF | `top_route_5` |
-| top slew | Liberty and SDC limits | 10 pins over 320 ps, worst 337.3 ps (open) | `top_route_5` |
-| partition size | 75,000 cells planned | 75,267 synthesized | `port_route_4` |
-| partition utilization | 62% as placement starts | 62.32% (core 142.8 x 125.6 um) | `port_route_4` |
-| partition die | at most 18,600 um2 | 18,510 um2 (144.936 x 127.710 um) | `port_route_4` |
-| top die | at most 121,500 um2 | 121,048 um2 (616.680 x 196.290 um) | `top_route_5` |
-| channels | at most 10 um | 8.0 um | `top_route_5` |
-| SLVT share | at most 35% | partition 6.40%, top 12.07% | `port_route_4`, `top_route_5` |
-| insertion, partition alone | (the plan's budget: 340 ps mean, 380 ps latest) | 387.0 / 377.6 / 339.1 ps latest (noc_clk / clk_div2 / clk_div4), 335.0 ps mean (noc_clk) from its pin (open against the plan) | `port_route_4` |
-| insertion from the top pin | 595 ps noc_clk, 714 ps divided | top registers 576.1 / 642.3 ps (noc_clk / clk_div2); over the whole hierarchy 634.8 ps on partition noc_clk registers (open) | `top_route_5`, `flat_4` |
-| skew within a partition | 80 ps | 73.5 ps over all register clock pins, 55.9 ps on the worst path | `port_route_4` |
-| skew across the hierarchy | 100 ps | top registers 88.5 / 72.8 ps (all / worst path) in func, 94.6 / 80.5 ps in shift; whole hierarchy 105.8 ps in func and 112.4 ps in shift over all registers (open), 91.6 ps on the worst shift path | `top_route_5`, `flat_4` |
-| clock slew | 60 ps at TT (kit), built for SS | partition 36.2 ps at SS; top register side 176.4 ps at SS (open) | `port_route_4`, `top_route_5` |
-| static IR drop | 1.5% a level | partition 0.48%; top passes | `port_route_4`, `top_route_5` |
-| DRC, LVS, antenna | as a stock block | drc and lvs pass at both levels; 0 routing violations | `port_route_4`, `top_route_5` |
-| dividers in phase, four-state reset | shown in Icarus | pass | `reset_sim_3`, run again in this pass on the same synthesized netlists |
-| scan shift | every chain | partition 16 of 16, top 72 of 72 on the routed netlists | `port_route_4`, `top_route_5` |
-| flat timing | no negative slack, every endpoint constrained | every slack passes in func and shift at SS, TT and FF (worst hold +5.0 ps at FF); 2,960 endpoints unconstrained in func at TT and FF (open, not traced) | `flat_4` |
+| coverage | 90% of lines and branches | partition 99.9% of lines, 99.6% of branches; top 100% and 100% | `release_1` |
+| mutants | 85% of all, 70% of control | partition 90% and 95%, top 86.7% and 90% | `release_1` |
+| credit-flit share, two-way traffic | well under 1% (plan) | 1.9% (open) | `release_1` (sign-off bench) |
+| partition setup and hold | no negative slack | setup +37.0 ps, hold +5.2 ps (worst over func and shift, SS, TT and FF) | `release_1` |
+| partition slew, capacitance | Liberty and SDC limits | pass | `release_1` |
+| top setup and hold | no negative slack | setup +37.0 ps, hold +10.0 ps (worst over func and shift, SS, TT and FF) | `release_1` |
+| top slew | Liberty and SDC limits | 3 pins over 320 ps, worst 331.4 ps (open) | `release_1` |
+| partition size | 75,000 cells planned | 75,267 synthesized | `release_1` |
+| partition utilization | 62% as placement starts | 62.32% (core 142.8 x 125.6 um) | `release_1` |
+| partition die | at most 18,600 um2 | 18,510 um2 (144.936 x 127.710 um) | `release_1` |
+| top die | at most 121,500 um2 | 121,048 um2 (616.680 x 196.290 um) | `release_1` |
+| channels | at most 10 um | 7.99 um | `release_1` |
+| SLVT share | at most 35% | partition 6.40%, top 11.39% | `release_1` |
+| insertion, partition alone | (the plan's budget: 340 ps mean, 380 ps latest) | 387.1 / 377.5 / 339.9 ps latest (noc_clk / clk_div2 / clk_div4), 335.0 ps mean (noc_clk) from its pin (open against the plan) | `release_1` |
+| insertion from the top pin | 595 ps noc_clk, 714 ps divided | top registers 600.6 ps noc_clk (open), 626.1 ps clk_div2; over the whole hierarchy 640.3 ps on partition noc_clk registers (open), 630.7 ps clk_div2, 574.6 ps clk_div4 | `release_1` |
+| skew within a partition | 80 ps | 74.5 ps over all register clock pins, 56.1 ps on the worst path | `release_1` |
+| skew across the hierarchy | 100 ps | top registers 45.8 / 37.0 ps (all / worst path) in func, 64.8 / 56.7 ps in shift; whole hierarchy 99.8 ps over all registers in both modes, 74.5 / 74.8 ps on the worst path (func / shift) | `release_1` |
+| clock slew | 60 ps at TT (kit), built for SS | partition 36.5 ps at SS; top register side 111.8 ps at SS and 108.5 ps at TT (open) | `release_1` |
+| static IR drop | 1.5% a level | partition 0.48%, top 0.87% | `release_1` |
+| DRC, LVS, antenna | as a stock block | drc and lvs pass at both levels; 0 routing violations | `release_1` |
+| dividers in phase, four-state reset | shown in Icarus | pass | `release_1` |
+| scan shift | every chain | partition 16 of 16, top 72 of 72 (run again after a compiler crash) on the routed netlists | `release_1` |
+| flat timing | no negative slack, every endpoint constrained | every slack passes in func and shift at SS, TT and FF (worst hold +4.8 ps at FF), every endpoint constrained (with the session fix of 59c37c6, run on the same layouts) | `release_1` |
 | ECO timer against sign-off | within 1 ps | equal on the failing and 50 worst endpoints of each mode at FF, both levels | `eco_correlation_1` |
-| sign-off | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL in its whole run, which still listed the previous rows; with the rows brought up to date slack and levels pass and only electrical (slew) and clocks (clock slew) stay open | `port_route_4`, `top_route_5` |
+| power | (estimate) | partition 21.3 mW; top 210.4 mW with the four partitions (TT, workload) | `release_1` |
+| sign-off | SIGNOFF PASS | partition SIGNOFF PASS, also with `--release`; top not signed off: `make signoff` gives SIGNOFF FAIL (electrical and clocks open, record failed on the power figure until it was renewed), `--release` gives SIGNOFF FAIL with electrical and clocks failed and the other 28 checks passed | `release_1` |
+
+## Release 1.0
+
+Release 1.0 is commit 6155d77, built and judged by `release_1`: one `make
+signoff` from a clean checkout with an empty `build/`, 4 hours 21 minutes
+on this machine (4 threads a stage, 12 for detailed routing). Release notes
+for the chip team are in `doc/release_notes.rst`, and the views it hands
+over in `doc/integration.rst` (Views).
+
+| level | `make signoff` | `signoff run --release` | own checks |
+|---|---|---|---|
+| `nap_port` | SIGNOFF PASS (28 checks) | SIGNOFF PASS, nothing open | scan shift, check-targets and clock reports pass |
+| `nap_top` | SIGNOFF FAIL: electrical and clocks open under their rows, record failed on the power figure (see below) | SIGNOFF FAIL: 28 passed; electrical (3 slew pins) and clocks (register clock slew) fail under the release bars, record passes | check-targets, flat timing and clock reports fail on the misses below; scan shift passes |
+| both | | | reset-sim passes; views built; flat timing fails on noc_clk insertion only |
+
+The partition is signed off. The top and the block as a whole are not.
+
+Known limits of this release:
+
+- The register files have a typical view only (derated 10%), so every
+  figure that rests on them, the top's power and IR drop among them, is an
+  estimate.
+- Credit flits take 1.9% of the links in the two-way workload, over the
+  plan's 1%.
+- The static IR-drop limit is split between the block's two levels, so
+  none is left for the chip.
 
 ## Closed and open
 
-Closed in this pass (each with its run):
+Closed (each with its run):
 
+- One `make signoff` from a clean checkout: `release_1`. It ran the
+  partition's ECO with its loop of route attempts to the end (three
+  attempts, the first two stopped by DRT-1231 on scan-enable pins), and
+  built the top on the views of the same partition.
 - The flow's timers against sign-off's. The kit's clock gates carry a
   condition on their clock arcs under which OpenSTA passes no edge once
   ENA or SE is held at 1, so every divided and gated register went
@@ -153,52 +186,50 @@ Closed in this pass (each with its run):
   hold figures equal sign-off's (`eco_correlation_1`).
 - Partition shift hold and slew: global route repairs hold in a shift
   session too, with 15 ps more on the scan inputs, and slew with a 15%
-  margin (`port_hold_margin_2`); the ECO listed 106 shift endpoints at FF
-  and mended them. `port_route_4` is SIGNOFF PASS.
-- The partition ECO's route: it now routes only the edited nets, records
-  an instance the router stops on (DRT-1231) and runs again with its nets
-  routed too; the fourth attempt routed clean (`port_route_4`).
+  margin (`port_hold_margin_2`). The partition is SIGNOFF PASS in
+  `port_route_4` and `release_1`.
 - The top's scan crossing (-330 ps): the chains reach the register side
   from clk_div2 flops and leave it to them, and the stitch fails on any
   noc_clk to register clock step.
 - The top's shift branch: with the select gate beside the multiplexer,
-  shift hold passes and shift skew is 94.6 / 80.5 ps (was 303.9 / 301.7).
-- The 1.65 ns slew at `_16733_/B`: it was the scan_mode net, unbuffered
-  under case analysis; the top now buffers its test controls and frees
-  them for slew repair.
-- The flat clk_div2 setup miss of -95.7 ps: real, and sign-off read it too;
-  the ECO's slew repair had used HB1xp67 delay cells as wire repeaters on
-  the register bus. The ECO keeps the level's barred cells barred.
-- The ECO's capacitance misses: gone with the same change.
-- Top functional hold at FF: passes, with a 10 ps ECO margin taken from the
-  residual and a second ECO round; the ECO keeps global route's hold cells
-  (its slew repair had swapped an HB4xp67 for a BUFx2).
-- The trunk arms: the partition clock pins now arrive within 6 ps of each
-  other over the hierarchy (about 30 ps in `flat_3`), by a pad at global
-  route on the early pins.
-- Flat timing in shift: the sessions hold the test controls as the SDC
-  does and run to their reports at SS, TT and FF.
+  shift hold passes and shift skew is 64.8 / 56.7 ps (303.9 / 301.7 in
+  `top_route_4`).
+- The flat clk_div2 setup miss of -95.7 ps (`flat_3`): real, and sign-off
+  read it too; the ECO's slew repair had used HB1xp67 delay cells as wire
+  repeaters on the register bus. The ECO keeps the level's barred cells
+  barred, and its capacitance misses went with the same change.
+- Top functional hold at FF: passes, with a 10 ps ECO margin and a second
+  ECO round.
+- Skew over the hierarchy: 99.8 ps over all registers in both modes
+  (105.8 and 112.4 ps in `flat_4`), with the trunk arms balanced at global
+  route.
+- Flat timing's 2,960 unconstrained endpoints at TT and FF: the session
+  defined the partitions' clk_div4 after the SDC had picked a fabric
+  register as noc_clk's reference for the port budgets. It now defines it
+  with clk_div2 (59c37c6), and every endpoint is constrained at every
+  corner on `release_1`'s layouts.
+- The top's power figure: 210.4 mW counts the four partitions at their own
+  run's 21.3 mW; the 125.6 mW of `top_route_5` left them out, because that
+  run found no partition report.
 
-Open, each with its figure and cause:
+Open, each with its figure and cause (rows of `signoff/pending`):
 
-- Top slew: 10 pins up to 337.3 ps at SS, weak top cells driving partition
-  input pins that neither slew repair mended (`top_route_5`).
-- Top clock slew on the register side: 176.4 ps at SS at the reset
-  controller's cfg_clk synchroniser, which stands at the band centre, 90 um
-  from the register port's clock tree (`top_route_5`).
-- Insertion over the hierarchy: 634.8 ps against 595 ps, the partition's
-  own latest register at 387 ps and its pin at 247 ps; the plan's budget of
-  220 + 380 ps does not leave the 15 ps it names.
-- Skew over the hierarchy: 105.8 ps in func and 112.4 ps in shift over all
-  registers, the top's own clk_div2 leaves reaching 642.3 ps against the
-  partitions' earliest at 536.5 ps (`flat_4`).
-- The pass did not run as one `make`: stages were changed while later ones
-  ran, the partition ECO's last two attempts were started by hand, and the
-  top was built against the previous partition's views. One `make signoff`
-  from a clean checkout has still to be run; from the stage times it takes
-  about five hours.
-- Credit flits take 1.9% of the links in the workload, over the plan's 1%.
-- The register files have a typical view only (derated 10%), so every
-  figure that rests on them is an estimate.
+- Top slew: 3 pins over 320 ps at SS, worst 331.4 ps at `place16454/Y`,
+  BUFx2 placement buffers on register bus bits that each drive two
+  partitions' input pins. Why slew repair left them is not traced.
+  Attempts `top_route_4`, `top_route_5`, `release_1`.
+- Top clock slew on the register side: 108.5 ps at TT (111.8 ps at SS)
+  against 60 ps. A register clock leaf at x = 194 um drives the
+  synchronisers of the reset controller and the register port at 244 to
+  290 um. Attempts `top_route_3` to `top_route_5`, `release_1`.
+- Insertion over the hierarchy: 640.3 ps against 595 ps. The partition's
+  latest noc_clk register is 387 ps behind its pin and the trunk reaches
+  the pins at about 250 ps; the top pads its own registers to match, so
+  they reach 600.6 ps. The plan's budget of 220 + 380 ps does not leave
+  the 15 ps it names.
+- Credit flits at 1.9% of the links, over the plan's 1%.
+- The top's mutants pass at 86.7% with survivors in the table read clock
+  and the receive path's idle terms (sign-off notes in `release_1`), which
+  have no better test yet.
 - `scripts/clock_report.tcl` repeats the arrival and skew loops of
   `scripts/check_targets.tcl`.
