@@ -18,7 +18,7 @@ on its register side's clock slew. The noc_clk insertion over the whole
 hierarchy misses its target too. The chip team should plan with the
 figures below, not the targets, wherever they differ.
 
-What the chip team receives is listed in ``doc/integration.rst`` (Views),
+What the chip team receives is listed in ``doc/integration.rst`` (Views and corners),
 and ``make views`` builds it from the release commit.
 
 Changes since the RTL freeze

@@ -150,7 +150,7 @@ Release 1.0 is commit 6155d77, built and judged by `release_1`: one `make
 signoff` from a clean checkout with an empty `build/`, 4 hours 21 minutes
 on this machine (4 threads a stage, 12 for detailed routing). Release notes
 for the chip team are in `doc/release_notes.rst`, and the views it hands
-over in `doc/integration.rst` (Views).
+over in `doc/integration.rst` (Views and corners).
 
 | level | `make signoff` | `signoff run --release` | own checks |
 |---|---|---|---|
