@@ -69,6 +69,42 @@ if {$step eq "hold"} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   repair_slew
+
+  # SETUP RECOVERY
+  # Hold repair at the fast corner cannot see setup at the slow one: it put
+  # a 127 ps delay cell on a scan output that also starts a send decision
+  # path, which then missed setup by 1.6 ps at sign-off (port_route_6). A
+  # level can have the slow session take the hold repair's delay cells off
+  # every path under a setup margin. The ECO then mends the hold misses
+  # that this leaves, with delay cells in front of the endpoint pins.
+  if {$corner eq "slow" && [info exists ::env(GRT_SETUP_RECOVERY_PS)]} {
+    set margin $::env(GRT_SETUP_RECOVERY_PS)
+    for {set round 0} {$round < 3} {incr round} {
+      set cells [dict create]
+      set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+      foreach path $paths {
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[$pin is_top_level_port]} {
+            continue
+          }
+          set inst [$pin instance]
+          if {[string match hold* [get_full_name $inst]] && [string match HB* [get_property $inst ref_name]]} {
+            dict set cells [get_full_name $inst] 1
+          }
+        }
+      }
+      puts "setup recovery round $round: [llength $paths] endpoints under $margin ps, [dict size $cells] delay cells taken out"
+      if {![dict size $cells]} {
+        break
+      }
+      global_route -start_incremental
+      remove_buffers {*}[dict keys $cells]
+      detailed_placement
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+    }
+  }
   write_db $::env(STAGE_OUT)
   sta::redirect_file_begin $build/7_grt.hold_${mode}_$corner.rpt
   report_worst_slack -min

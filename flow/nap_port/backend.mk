@@ -18,10 +18,14 @@ GRT_PORT_HOLD_MARGIN = scan_in* 15
 # Slew margin at global route: the worst net grew from 304 to 342 ps at SS
 # in detailed routing (12%).
 GRT_SLEW_MARGIN = 15
+# The hold repair's delay cells come off every path left with less setup
+# slack at SS than this after the hold sessions (flow/grt.tcl).
+GRT_SETUP_RECOVERY_PS = 40
 port_stage = STAGE_BUILD=$(PORT_BUILD) STAGE_SDC=$(PORT_SDC) STAGE_SHIFT_SDC=$(PORT_SHIFT_SDC) \
   STAGE_SLOW_LIBS="$(ASAP7_SLOW_LIBS)" STAGE_FAST_LIBS="$(ASAP7_FAST_LIBS)" STAGE_CLOCKS="noc_clk clk_div2 clk_div4" \
   TOP_LAYER=M6 CLOCK_LAYERS=M4-M6 GRT_ADJUSTMENTS="M2 0.5 M3 0.35 M4-M6 0.25" STAGE_FREE_PORTS="scan_en scan_mode" \
-  GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) GRT_PORT_HOLD_MARGIN="$(GRT_PORT_HOLD_MARGIN)" GRT_SLEW_MARGIN=$(GRT_SLEW_MARGIN)
+  GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) GRT_PORT_HOLD_MARGIN="$(GRT_PORT_HOLD_MARGIN)" GRT_SLEW_MARGIN=$(GRT_SLEW_MARGIN) \
+  GRT_SETUP_RECOVERY_PS=$(GRT_SETUP_RECOVERY_PS)
 
 $(PORT_BUILD)/5_1_stitch.odb: $(PORT_BUILD)/5_place.odb flow/nap_port/stitch.tcl flow/scan_stitch.tcl $(PORT_STAGE_TCL)
 	$(call port_openroad,flow/nap_port/stitch.tcl,stitch)
