@@ -181,6 +181,36 @@ set divider_gates {u_clkdiv.u_gate_div2.u_icg}
 source flow/divider_root.tcl
 hang_divider_gates $divider_gates $port_net
 
+# LONG TREE WIRES
+# A net of the tree builder's with one load more than 60 um away gets a
+# repeater halfway: the builder's wire repeater drove the root of the top's
+# noc_clk tree 79 um away, with 61.5 ps of slew at SS (top_route_8). The
+# trunk, spine and shift branch are designed with their own spacing.
+set repeated 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+      || ![regexp {^(clkbuf_|wire|delaybuf_)} [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x0 y0
+  lassign [[lindex $loads 0] getAvgXY] found x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) <= 60000} {
+    continue
+  }
+  set load [lindex $loads 0]
+  set pin [get_pins [string map {[ \\[ ] \\]} [[$load getInst] getName]/[[$load getMTerm] getName]]]
+  insert_buffer -net [$net getName] -load_pins $pin \
+    -buffer_cell $clock_buffer -buffer_name tree_repeater_$repeated -net_name tree_repeater_${repeated}_net \
+    -location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]]
+  incr repeated
+}
+puts "long tree wires: $repeated repeaters"
+
 # REGISTER FILE CLOCKS
 # Each register file gets a leaf buffer of its own, driven from the level
 # above the nearest leaf of the clk_div2 tree, so that it is clocked with the
@@ -355,15 +385,21 @@ detailed_placement
 estimate_parasitics -placement
 
 # LOCKUP LATCHES
-# A latch may open no later than 20 ps after the partition registers, so
-# that it stays within the skew of the flops around it, and 20 ps inside its
-# clock's insertion limit, and the stage stops if one still misses. It
-# climbs its branch before the leaves are padded, however far the branch's
+# A latch climbs its branch until it opens 20 ps before the partition
+# registers, and the stage stops if one opens more than 20 ps after them or
+# within 20 ps of its clock's insertion limit. The opening edge is the
+# falling one, which on the top's clk_div2 tree lags the rising one by 50
+# to 60 ps at SS. In top_route_8 a latch measured here at 553.6 ps got
+# two leaf pads in front of its leaf afterwards, opened at 604.2 ps and set
+# the spread over the hierarchy. The latch climbs however far the branch's
 # driver stands: climbing so in release_1, no latch clock pin of the top
 # broke the clock slew limit.
 set clock_target [expr {[pin_arrival] + $port_latency}]
-advance_latches [dict create noc_clk [expr {min(595.0 - 20.0, $clock_target + 20.0)}] \
-  clk_div2 [expr {min(714.0 - 20.0, $clock_target + 20.0)}]] 1000000000
+set latch_limits [dict create noc_clk [expr {min(595.0 - 20.0, $clock_target - 20.0)}] \
+  clk_div2 [expr {min(714.0 - 20.0, $clock_target - 20.0)}]]
+set latch_bounds [dict create noc_clk [expr {min(595.0 - 20.0, $clock_target + 20.0)}] \
+  clk_div2 [expr {min(714.0 - 20.0, $clock_target + 20.0)}]]
+advance_latches $latch_limits 1000000000 $latch_bounds
 
 # LEAF PADDING
 # Early leaves of the top's own trees are delayed to the partition
@@ -371,6 +407,8 @@ advance_latches [dict create noc_clk [expr {min(595.0 - 20.0, $clock_target + 20
 # The global route stage pads again on its own wire estimates.
 set clock_target [expr {[pin_arrival] + $port_latency}]
 pad_leaves {noc_clk clk_div2} BUFx4_ASAP7_75t_SL 20.6 $clock_target 6.0 slow leaf_pad
+# A latch on a padded leaf climbs again, above the pads.
+advance_latches $latch_limits 1000000000 $latch_bounds
 
 # SHIFT BRANCH OF THE REGISTER SIDE
 # In shift mode the register side takes noc_clk through its clock
@@ -459,11 +497,15 @@ foreach name {u_clkdiv.u_gate_div2.u_icg spine_centre spine_west_middle spine_we
     }
   }
 }
+# The register side is aimed 20 ps ahead of the partition registers: the
+# routed branch came out 30 ps behind this estimate in top_route_8, where
+# flat timing then missed shift hold by 1.5 ps from reg_addr[3] into it.
+set shift_target [expr {$clock_target - 20.0}]
 set stage $head
 foreach net $stages {
   set driver [$net getFirstOutput]
   set arrival [expr {$driver eq "NULL" ? 0.0 : [get_property [sta_pin [$driver getInst] [[$driver getMTerm] getName]] arrival_max_rise]}]
-  if {$arrival + $branch_delay + $behind_mux <= $clock_target} {
+  if {$arrival + $branch_delay + $behind_mux <= $shift_target} {
     set stage $net
   }
 }
@@ -471,9 +513,9 @@ $branch_input disconnect
 $branch_input connect $stage
 estimate_parasitics -placement
 set shift_arrival [select_arrival]
-set shift_count [expr {int(floor(($clock_target - $shift_arrival - $behind_mux) / 20.6 + 0.5))}]
+set shift_count [expr {int(floor(($shift_target - $shift_arrival - $behind_mux) / 20.6 + 0.5))}]
 puts [format "shift branch: %d buffers from %s (branch %.1f ps), select gate input %.1f ps, register side %.1f ps behind the multiplexer, target %.1f ps, %d delay cells" \
-  $hops [$stage getName] $branch_delay $shift_arrival $behind_mux $clock_target $shift_count]
+  $hops [$stage getName] $branch_delay $shift_arrival $behind_mux $shift_target $shift_count]
 if {$shift_count < 0} {
   error "the register side's shift branch arrives after the target"
 }
