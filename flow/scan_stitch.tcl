@@ -112,6 +112,17 @@ for {set k 0} {$k < $chain_count} {incr k} {
       set pass [concat $out [lreverse $back]]
     } elseif {!$outward} {
       set pass [lreverse $pass]
+      # A pass that turns back where a short one ended (the top's few noc_clk
+      # flops end at the band centre) first runs on from there to the far
+      # end, so that the lockup latch at the turn feeds a flop beside it. Its
+      # path has half a noc_clk period, and the far end is four repeated
+      # hops away.
+      if {[info exists ::env(SCAN_TURN_AT_LAST)] && [llength $order]} {
+        set turn [lindex $order end $along]
+        set beyond [lmap member $pass {expr {[lindex $member $along] >= $turn ? $member : [continue]}}]
+        set within [lmap member $pass {expr {[lindex $member $along] < $turn ? $member : [continue]}}]
+        set pass [concat [lreverse $beyond] $within]
+      }
     }
     lappend order {*}$pass
     set outward [expr {!$outward}]

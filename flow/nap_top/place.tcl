@@ -117,9 +117,8 @@ for {set p 0} {$p < 4} {incr p} {
     }
   }
 }
-set placer_buffers [lsort -unique $placer_buffers]
-foreach name $placer_buffers {
-  set inst [$block findInst $name]
+# A buffer goes, and its loads move back onto its input net.
+proc remove_buffer {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
   foreach iterm [$output getITerms] {
@@ -130,6 +129,10 @@ foreach name $placer_buffers {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
+}
+set placer_buffers [lsort -unique $placer_buffers]
+foreach name $placer_buffers {
+  remove_buffer [$block findInst $name]
 }
 puts "register bus: [llength $placer_buffers] placement buffers removed"
 
@@ -229,9 +232,76 @@ foreach net $bus_nets {
   }
   bus_repeater ${bit}_root $net_name $firsts $driver_x $driver_y
 }
+
+# RETURN BITS
+# Each partition's acknowledge, error and read data bits run from its pins
+# at the west end of its north edge to the register port's read
+# multiplexer at the band centre, up to 300 um. Left to repair, those of
+# partition 3 went round through the channel and the strip below the
+# partitions on four BUFx16f hops (top_route_8, 26 ps short at SS). Each
+# bit gets a repeater beside its pin and one every 80 um along the foot of
+# the band, the last driving the multiplexer's inputs, and its nets are
+# kept as designed like the outbound bits.
+set return_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "nap_port"
+      && [string match rbus_* [[$driver getMTerm] getName]]} {
+    lappend return_nets $net
+  }
+}
+if {[llength $return_nets] != 136} {
+  error "[llength $return_nets] register bus return nets, not 34 from each of 4 partitions"
+}
+set placer_buffers 0
+foreach net $return_nets {
+  set found 1
+  while {$found} {
+    set found 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      remove_buffer $inst
+      incr placer_buffers
+      set found 1
+      break
+    }
+  }
+}
+puts "register bus return: $placer_buffers placement buffers removed"
+
+set return_pins {}
+foreach net $return_nets {
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] found pin_x pin_y
+  set pin_x [expr {$pin_x / 1000.0}]
+  set loads {}
+  set load_x 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set load_x [expr {$load_x + $x / 1000.0}]
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set load_x [expr {$load_x / [llength $loads]}]
+  set name [string map {[ _ ] "" / _} [string map {\\ ""} [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+  set hops [expr {max(1, int(ceil(abs($load_x - $pin_x) / $bus_hop)))}]
+  set inner $loads
+  for {set k [expr {$hops - 1}]} {$k >= 0} {incr k -1} {
+    set inner [list [bus_repeater ${name}_return_$k [$net getName] $inner \
+      [expr {$pin_x + ($load_x - $pin_x) * $k / double($hops)}] $bus_y]]
+  }
+  lappend return_pins [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+}
+
 detailed_placement
 set_dont_touch [get_nets -of_objects [get_pins [lmap name $repeaters {set name $name/Y}]]]
-puts "register bus: [llength $bus_nets] nets, [llength $repeaters] repeaters"
+set_dont_touch [get_nets -of_objects $return_pins]
+puts "register bus: [llength $bus_nets] outbound and [llength $return_nets] return nets, [llength $repeaters] repeaters"
 
 # REPAIR AT THE PLACEMENT ESTIMATE
 estimate_parasitics -placement

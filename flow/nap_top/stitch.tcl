@@ -22,6 +22,7 @@ set ::env(SCAN_BRANCH_ORDER) {noc_clk clk_div2 reg_clk}
 set ::env(SCAN_UNRELATED_BRANCHES) {noc_clk reg_clk}
 set ::env(SCAN_AXIS) x
 set ::env(SCAN_RETURN) 1
+set ::env(SCAN_TURN_AT_LAST) 1
 set ::env(SCAN_REPORT) $::env(TOP_BUILD)/scan_chains.txt
 source flow/scan_stitch.tcl
 puts [exec cat $::env(SCAN_REPORT)]
