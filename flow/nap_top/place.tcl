@@ -240,8 +240,8 @@ foreach net $bus_nets {
 # partition 3 went round through the channel and the strip below the
 # partitions on four BUFx16f hops (top_route_8, 26 ps short at SS). Each
 # bit gets a repeater beside its pin and one every 80 um along the foot of
-# the band, the last driving the multiplexer's inputs, and its nets are
-# kept as designed like the outbound bits.
+# the band, the last driving the multiplexer's inputs, and its nets up to
+# that last repeater are kept as designed like the outbound bits.
 set return_nets {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -273,6 +273,7 @@ foreach net $return_nets {
 puts "register bus return: $placer_buffers placement buffers removed"
 
 set return_pins {}
+set last_repeaters {}
 foreach net $return_nets {
   set driver [$net getFirstOutput]
   lassign [$driver getAvgXY] found pin_x pin_y
@@ -294,12 +295,17 @@ foreach net $return_nets {
   for {set k [expr {$hops - 1}]} {$k >= 0} {incr k -1} {
     set inner [list [bus_repeater ${name}_return_$k [$net getName] $inner \
       [expr {$pin_x + ($load_x - $pin_x) * $k / double($hops)}] $bus_y]]
+    if {$k == $hops - 1} {
+      lappend last_repeaters [lindex $repeaters end]
+    }
   }
   lappend return_pins [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
 }
 
+# The last hop of a return bit, into the multiplexer's gates, stays free:
+# setup repair swaps those gates' pins, which a kept net refuses (ODB-0372).
 detailed_placement
-set_dont_touch [get_nets -of_objects [get_pins [lmap name $repeaters {set name $name/Y}]]]
+set_dont_touch [get_nets -of_objects [get_pins [lmap name $repeaters {expr {$name in $last_repeaters ? [continue] : "$name/Y"}}]]]
 set_dont_touch [get_nets -of_objects $return_pins]
 puts "register bus: [llength $bus_nets] outbound and [llength $return_nets] return nets, [llength $repeaters] repeaters"
 
