@@ -138,6 +138,19 @@ for {set k 0} {$k < $chain_count} {incr k} {
     lset order $index $swap
   }
 
+  # A synchroniser's first stage never feeds a lockup latch, which
+  # crossings takes for a second load of the stage: such a stage changes
+  # place with the flop before it.
+  for {set i 2} {$i < [llength $order] - 1} {incr i} {
+    set flop [lindex $order $i]
+    set before [lindex $order [expr {$i - 1}]]
+    if {$sync_pattern ne "" && [string match $sync_pattern [[lindex $flop 0] getName]]
+        && [lindex $order [expr {$i + 1}] 1] ne [lindex $flop 1] && [lindex $before 1] eq [lindex $flop 1]} {
+      lset order $i $before
+      lset order [expr {$i - 1}] $flop
+    }
+  }
+
   # Scan input buffer
   set index [lindex $ports $k 0]
   set in_net [[$block findBTerm "scan_in\[$index\]"] getNet]

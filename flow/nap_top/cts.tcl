@@ -181,36 +181,6 @@ set divider_gates {u_clkdiv.u_gate_div2.u_icg}
 source flow/divider_root.tcl
 hang_divider_gates $divider_gates $port_net
 
-# LONG TREE WIRES
-# A net of the tree builder's with one load more than 60 um away gets a
-# repeater halfway: the builder's wire repeater drove the root of the top's
-# noc_clk tree 79 um away, with 61.5 ps of slew at SS (top_route_8). The
-# trunk, spine and shift branch are designed with their own spacing.
-set repeated 0
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
-      || ![regexp {^(clkbuf_|wire|delaybuf_)} [[$driver getInst] getName]]} {
-    continue
-  }
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-  if {[llength $loads] != 1} {
-    continue
-  }
-  lassign [$driver getAvgXY] found x0 y0
-  lassign [[lindex $loads 0] getAvgXY] found x1 y1
-  if {abs($x1 - $x0) + abs($y1 - $y0) <= 60000} {
-    continue
-  }
-  set load [lindex $loads 0]
-  set pin [get_pins [string map {[ \\[ ] \\]} [[$load getInst] getName]/[[$load getMTerm] getName]]]
-  insert_buffer -net [$net getName] -load_pins $pin \
-    -buffer_cell $clock_buffer -buffer_name tree_repeater_$repeated -net_name tree_repeater_${repeated}_net \
-    -location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]]
-  incr repeated
-}
-puts "long tree wires: $repeated repeaters"
-
 # REGISTER FILE CLOCKS
 # Each register file gets a leaf buffer of its own, driven from the level
 # above the nearest leaf of the clk_div2 tree, so that it is clocked with the
@@ -255,6 +225,47 @@ dict for {macro pins} $macros {
     $pin connect $net
   }
 }
+
+# LONG TREE WIRES
+# A load of a tree builder's net more than 60 um from its driver gets a
+# repeater halfway. The builder's wire repeater drove the root of the top's
+# noc_clk tree 79 um away (61.5 ps of slew at SS in top_route_8), and a
+# register file's leaf buffer stood 85.6 um from the level that drives it
+# (65.9 ps). The trunk, spine and shift branch are designed with their own
+# spacing.
+set repeated 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+      || ![regexp {^(clkbuf_|wire|delaybuf_)} [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x0 y0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    lassign [$load getAvgXY] found x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) <= 60000} {
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} [[$load getInst] getName]/[[$load getMTerm] getName]]]
+    insert_buffer -net [$net getName] -load_pins $pin \
+      -buffer_cell $clock_buffer -buffer_name tree_repeater_$repeated -net_name tree_repeater_${repeated}_net \
+      -location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]]
+    incr repeated
+  }
+}
+puts "long tree wires: $repeated repeaters"
+
+# CFG_CLK INPUT
+# The register clock multiplexer stands about 55 um from the cfg_clk pin,
+# which the specification's BUFx2 drives, and its input had 60.2 ps of
+# slew at SS. A clock buffer beside the pin drives it.
+set cfg_box [[$block findBTerm cfg_clk] getBBox]
+insert_buffer -net [[[$block findBTerm cfg_clk] getNet] getName] -buffer_cell $clock_buffer \
+  -buffer_name cfg_clk_input -net_name cfg_clk_input_net \
+  -location [list [expr {[$core xMin] / 1000.0 + 1.0}] [expr {[$cfg_box yMin] / 1000.0}]]
 
 # PARTITION TRUNK
 # An H from the clock pin: down to the middle of the partition row, out to the

@@ -158,8 +158,11 @@ if {[llength $bus_nets] != 46} {
 set bus_y [expr {[[[$block findInst u_port0] getBBox] yMax] / 1000.0 + 1.5}]
 set repeaters {}
 # insert_buffer may append a number to the name given
-proc bus_repeater {name net_name loads x y} {
-  set inst [insert_buffer -net $net_name -load_pins $loads -buffer_cell $::bus_buffer -buffer_name $name \
+proc bus_repeater {name net_name loads x y {buffer ""}} {
+  if {$buffer eq ""} {
+    set buffer $::bus_buffer
+  }
+  set inst [insert_buffer -net $net_name -load_pins $loads -buffer_cell $buffer -buffer_name $name \
     -net_name ${name}_net -location [list $x $y]]
   lappend ::repeaters [get_full_name $inst]
   return [get_pins [get_full_name $inst]/A]
@@ -272,6 +275,10 @@ foreach net $return_nets {
 }
 puts "register bus return: $placer_buffers placement buffers removed"
 
+# Super low-Vt repeaters: with BUFx6f_R the four hops from partition 0
+# took 281 ps, and its acknowledge missed setup into u_regport.noc_rdata by
+# 9.8 ps at SS.
+set return_buffer [get_lib_cells BUFx6f_ASAP7_75t_SL]
 set return_pins {}
 set last_repeaters {}
 foreach net $return_nets {
@@ -294,7 +301,7 @@ foreach net $return_nets {
   set inner $loads
   for {set k [expr {$hops - 1}]} {$k >= 0} {incr k -1} {
     set inner [list [bus_repeater ${name}_return_$k [$net getName] $inner \
-      [expr {$pin_x + ($load_x - $pin_x) * $k / double($hops)}] $bus_y]]
+      [expr {$pin_x + ($load_x - $pin_x) * $k / double($hops)}] $bus_y $return_buffer]]
     if {$k == $hops - 1} {
       lappend last_repeaters [lindex $repeaters end]
     }
