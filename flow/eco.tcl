@@ -177,6 +177,17 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
+# SETUP ON EXTRACTED WIRES
+# A level can have setup repaired here too, at SS, while the hold delay
+# cells are held. Global route's wire estimate left the top's longest
+# crossbar paths 72 ps short in top_route_10, and its own repair on those
+# estimates cannot see the extracted coupling. Pins are not swapped, since
+# the register bus nets that the top keeps refuse it.
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_gate_cloning
+  report_worst_slack -max -digits 1
+}
+
 set delay_cell $::env(ECO_DELAY_CELL)
 unset_dont_use [get_lib_cells $delay_cell]
 if {[llength $delay_cells]} {

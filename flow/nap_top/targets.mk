@@ -160,7 +160,10 @@ eco-nap_top: $(TOP_BUILD)/8_4_eco.odb
 # that its ECO did not list lost up to 6.7 ps to the edits around them
 # (runs/eco_correlation_1.rst).
 TOP_ECO_HOLD_MARGIN = 10
+# Setup is repaired on the extracted wires to 5 ps at SS (flow/eco.tcl).
+TOP_ECO_SETUP_MARGIN = 5
 top_eco_settings = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_DELAY_PS=$(ECO_DELAY_PS) \
+  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   STAGE_TYPICAL_LIBS="$(call asap7_libs,TT) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/nap_port_typical.lib"
 # $(1) corner, $(2) mode, $(3) SDC, $(4) round
 top_eco_find = $(top_stage) $(top_eco_settings) NUM_CORES=2 ECO_STEP=find ECO_CORNER=$(1) ECO_SDC=$(3) STAGE_IN=$< \
