@@ -186,6 +186,38 @@ for {set round 0} {$round < 6} {incr round} {
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_gate_cloning
   report_worst_slack -max -digits 1
+
+  # The repair sizes cells but cannot judge new wires here, so a net with
+  # one load more than 80 um from its driver, on a path still failing,
+  # gets a repeater halfway: the top's crossbar path to slice 3 kept two
+  # such hops of about 130 um.
+  set repeaters 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set loads [lmap load [$net getITerms] {expr {[$load isOutputSignal] ? [continue] : $load}}]
+      if {[llength $loads] != 1 || [$net isDoNotTouch]} {
+        continue
+      }
+      set load [lindex $loads 0]
+      lassign [$iterm getAvgXY] found x0 y0
+      lassign [$load getAvgXY] found x1 y1
+      if {abs($x1 - $x0) + abs($y1 - $y0) <= 80000} {
+        continue
+      }
+      set load_pin [get_pins [string map {[ \\[ ] \\]} [[$load getInst] getName]/[[$load getMTerm] getName]]]
+      insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $load_pin \
+        -buffer_cell BUFx16f_ASAP7_75t_SL -buffer_name eco_setup_$repeaters -net_name eco_setup_net_$repeaters \
+        -location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]]
+      incr repeaters
+    }
+  }
+  puts "ECO fix: $repeaters repeaters on long nets of failing setup paths"
 }
 
 set delay_cell $::env(ECO_DELAY_CELL)
