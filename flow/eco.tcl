@@ -187,37 +187,54 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_gate_cloning
   report_worst_slack -max -digits 1
 
-  # The repair sizes cells but cannot judge new wires here, so a net with
-  # one load more than 80 um from its driver, on a path still failing,
-  # gets a repeater halfway: the top's crossbar path to slice 3 kept two
-  # such hops of about 130 um.
-  set repeaters 0
+  # The repair sizes cells but cannot judge new wires here. An endpoint
+  # still failing behind a chain of buffers, each driving only the next,
+  # has that chain rebuilt on the straight line from the chain's driver,
+  # with a super low-Vt BUFx16f every 80 um. In top_route_10 one crossbar
+  # bit to slice 3 ran through 12 such buffers in 826 ps, where its
+  # neighbours met setup.
+  set rebuilt 0
   foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      set net [$iterm getNet]
-      set loads [lmap load [$net getITerms] {expr {[$load isOutputSignal] ? [continue] : $load}}]
-      if {[llength $loads] != 1 || [$net isDoNotTouch]} {
-        continue
-      }
-      set load [lindex $loads 0]
-      lassign [$iterm getAvgXY] found x0 y0
-      lassign [$load getAvgXY] found x1 y1
-      if {abs($x1 - $x0) + abs($y1 - $y0) <= 80000} {
-        continue
-      }
-      set load_pin [get_pins [string map {[ \\[ ] \\]} [[$load getInst] getName]/[[$load getMTerm] getName]]]
-      insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $load_pin \
-        -buffer_cell BUFx16f_ASAP7_75t_SL -buffer_name eco_setup_$repeaters -net_name eco_setup_net_$repeaters \
-        -location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]]
-      incr repeaters
+    set end [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$end eq "NULL" || $end eq ""} {
+      continue
     }
+    set chain {}
+    set driver [[$end getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+           && [llength [[$driver getNet] getITerms]] == 2 && ![[$driver getNet] isDoNotTouch]} {
+      lappend chain [$driver getInst]
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {[llength $chain] < 2 || $driver eq "NULL"} {
+      continue
+    }
+    foreach inst $chain {
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [$end getAvgXY] found x1 y1
+    set hops [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 80000.0)))}]
+    set net_name [[$driver getNet] getName]
+    set inner [get_pins [string map {[ \\[ ] \\]} [[$end getInst] getName]/[[$end getMTerm] getName]]]
+    for {set k [expr {$hops - 1}]} {$k >= 1} {incr k -1} {
+      set inst [insert_buffer -net $net_name -load_pins $inner -buffer_cell BUFx16f_ASAP7_75t_SL \
+        -buffer_name eco_chain_${rebuilt}_$k -net_name eco_chain_${rebuilt}_${k}_net \
+        -location [list [expr {($x0 + ($x1 - $x0) * $k / double($hops)) / 1000.0}] [expr {($y0 + ($y1 - $y0) * $k / double($hops)) / 1000.0}]]]
+      set inner [get_pins [get_full_name $inst]/A]
+    }
+    puts "ECO fix: chain of [llength $chain] buffers into [[$end getInst] getName] rebuilt with [expr {$hops - 1}] repeaters"
+    incr rebuilt
   }
-  puts "ECO fix: $repeaters repeaters on long nets of failing setup paths"
 }
 
 set delay_cell $::env(ECO_DELAY_CELL)
