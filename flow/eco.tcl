@@ -225,7 +225,7 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
     lassign [$end getAvgXY] found x1 y1
     set hops [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 80000.0)))}]
     set net_name [[$driver getNet] getName]
-    set inner [get_pins [string map {[ \\[ ] \\]} [[$end getInst] getName]/[[$end getMTerm] getName]]]
+    set inner [get_property $path endpoint]
     for {set k [expr {$hops - 1}]} {$k >= 1} {incr k -1} {
       set inst [insert_buffer -net $net_name -load_pins $inner -buffer_cell BUFx16f_ASAP7_75t_SL \
         -buffer_name eco_chain_${rebuilt}_$k -net_name eco_chain_${rebuilt}_${k}_net \
