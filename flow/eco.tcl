@@ -194,8 +194,11 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   # bit to slice 3 ran through 12 such buffers in 826 ps, where its
   # neighbours met setup.
   set rebuilt 0
-  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
-    set end [sta::sta_to_db_pin [get_property $path endpoint]]
+  set failing [lmap path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    get_property $path endpoint
+  }]
+  foreach end_pin $failing {
+    set end [sta::sta_to_db_pin $end_pin]
     if {$end eq "NULL" || $end eq ""} {
       continue
     }
@@ -224,8 +227,8 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
     lassign [$driver getAvgXY] found x0 y0
     lassign [$end getAvgXY] found x1 y1
     set hops [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 80000.0)))}]
-    set net_name [[$driver getNet] getName]
-    set inner [get_property $path endpoint]
+    set net_name [get_full_name [get_nets -of_objects $end_pin]]
+    set inner $end_pin
     for {set k [expr {$hops - 1}]} {$k >= 1} {incr k -1} {
       set inst [insert_buffer -net $net_name -load_pins $inner -buffer_cell BUFx16f_ASAP7_75t_SL \
         -buffer_name eco_chain_${rebuilt}_$k -net_name eco_chain_${rebuilt}_${k}_net \
