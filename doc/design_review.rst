@@ -317,9 +317,12 @@ plusargs (``test=...``), and open items are in ``signoff/pending`` and the READM
        in ``release_1``), whose return bits the register bus design leaves
        to repair.
      - medium
-     - No change in structure yet. If sign-off setup misses on the return
-       bits, they become designed nets as the outbound bits are.
-     - sign-off ``slack`` setup/func/SS at the top
+     - The return bits are designed nets as the outbound bits are: a
+       repeater beside each partition pin and one every 80 um at most to
+       the read multiplexer (the plan, Floorplan). They were left to repair
+       until ``top_route_8``, where those of partition 3 took a detour and
+       missed setup by up to 26.0 ps at SS.
+     - sign-off ``slack`` setup/func/SS at the top (``top_route_9``)
    * - C17
      - The plan held the reset controller to the band centre and its
        ``cfg_rst_n`` synchroniser to the register side at once; by module

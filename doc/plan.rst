@@ -531,6 +531,15 @@ puts delay cells in front of the endpoints still under 5 ps in any corner or
 mode (10 ps at the top, whose ECO moved unlisted endpoints by up to 6.7 ps,
 ``runs/eco_correlation_1.rst``).
 
+Each hold session loads one corner, so hold repair at FF cannot see setup
+at SS. In ``port_route_6`` it put a 127 ps HB4xp67 on a scan output that
+also starts the send decision path into the link credit counters, and
+that path missed setup by 1.6 ps at sign-off. In the partition the last
+hold session, at SS, therefore takes the hold repair's delay cells off
+every path left under 40 ps of setup slack, and the ECO mends the hold
+that this opens with delay cells in front of the endpoint pins, where they
+delay no other path.
+
 The flow's timers read copies of the kit's sequential Liberty views in
 which the clock gates' clock-to-output arcs carry no condition on ENA and
 SE. With the condition, OpenSTA passes no clock edge through a gate whose
@@ -640,6 +649,21 @@ the 320 ps limit of its Liberty view, and hops of 139 to 153 um reached
 captured by the partitions' noc_clk registers in the clk_div2 phase, so it
 has 1 ns for setup.
 
+The 34 return bits of each partition (``rbus_ack``, ``rbus_error``,
+``rbus_rdata``) are designed nets too. Each gets a super low-Vt BUFx6f
+beside its pin and one every 80 um or less along the foot of the band
+towards the register port's read multiplexer at the centre, the last of
+them driving the multiplexer's inputs. The nets up to that last repeater
+are kept from repair. The last hop stays free, since setup repair swaps
+the multiplexer gates' pins. The bits leave the partition about 525 ps
+after its clock and are captured by ``u_regport.noc_rdata`` on clk_div2,
+so they also have 1 ns. Partition 0's acknowledge is the longest, about
+300 um, and then passes six gates of the multiplexer's enable. Left to
+repair, the bits of partition 3 went round through the channel and the
+strip below the partitions and missed setup by up to 26.0 ps at SS
+(``top_route_8``). With regular-Vt repeaters the acknowledge missed by
+9.8 ps (``top_route_9``).
+
 Clock trees
 -----------
 
@@ -734,9 +758,14 @@ slowest tree. The other trees are delayed at their roots to its mean, so
 the gate delays cost insertion but not skew. A lockup latch that cannot
 move up without a long branch wire to it stays at its leaf, 30.2 ps after
 its clock's mean at the latest on the placement of ``port_route_5``. At
-the top each latch is moved up its branch until its opening edge arrives
-20 ps inside its clock's limit, and no later than 20 ps after the
-partition registers.
+the top each latch is moved up its branch until it opens 20 ps before the
+partition registers, once before the leaves are padded and again after,
+since a pad in front of a latch's leaf delays the latch as well. The tree
+stage stops if a latch still opens more than 20 ps after the partition
+registers or within 20 ps of its clock's limit. The top's falling clk_div2
+edge lags the rising one by 50 to 60 ps at SS, so a latch left behind two
+pads set the latest clk_div2 arrival of the hierarchy (604.2 ps in
+``top_route_8``).
 
 Partition
 ~~~~~~~~~
@@ -799,7 +828,19 @@ multiplexer. That input is a branch of BUFx12 cells, one every 60 um from
 the band centre to the multiplexer, laid first from the trunk head's net to
 measure its delay and then hung on the latest stage of the root delay chain from
 which it still reaches the target, with BUFx4 delay cells at the
-multiplexer for the rest. Functional mode blocks it at the select gate.
+multiplexer for the rest. The target is 20 ps ahead of the partition
+registers, because the routed branch came out 30 ps behind its estimate
+in ``top_route_8``, where flat timing then missed shift hold by 1.5 ps
+from ``reg_addr[3]`` into the register side. Functional mode blocks the
+branch at the select gate.
+
+Every load of a tree builder's net more than 60 um from its driver gets a
+repeater halfway, once the register files' leaf buffers are hung. Such
+wires had 61.5 ps of slew at SS at the root of the top's own noc_clk tree
+(79 um, ``top_route_8``) and 65.9 ps at a register file's leaf buffer
+(85.6 um, ``top_route_9``). The register clock multiplexer's ``cfg_clk``
+input, 55 um from the pin, which the specification's BUFx2 drives, had
+60.2 ps, so a clock buffer stands beside the pin.
 
 Scan chains
 -----------
@@ -812,7 +853,16 @@ order of their pins. Within its stripe a chain takes one root clock branch
 after another (the tree below one root gate or the clock pin), walking the
 stripe north and south in turn, with a DLLx1 lockup latch on the launching
 branch's clock at each change of branch. No chain starts or ends on a
-synchroniser's first stage.
+synchroniser's first stage. At the top a chain walks east through the few
+noc_clk flops at the band centre and then takes clk_div2. Its clk_div2 pass
+starts beside the last noc_clk flop, runs east to the end of its stripe,
+and comes back west past the centre. The path from a lockup latch to the
+next flop has half a noc_clk period in functional mode, so it must stay
+short. Turning back at the east end instead put four repeated hops on it
+and missed setup by 112.0 ps at SS (``top_route_8``). A synchroniser's
+first stage never comes last before a lockup latch, since sign-off's
+crossing check then counts the latch as a second load of the stage, so
+such a stage changes place with the flop before it.
 
 .. list-table::
    :header-rows: 1

@@ -432,6 +432,26 @@ routing. RTL commits are those of this repository.
      - 0
      - 0
      - cell area 3,778 um2; flat insertion 566.0 ps; spread 113.4 ps open; clock slew 61.5 ps at SS open
+   * - ``port_route_7`` (`port_route_7.rst`_)
+     - 8cdcd63
+     - nap_port
+     - GDS from port_route_6's placement with setup recovery after hold repair, ECO; sign-off, own checks
+     - +41.5 (sign-off, func SS)
+     - 0
+     - +4.9 (sign-off)
+     - 0
+     - 0
+     - cell area 12,434 um2; 84,602 placed cells; noc_clk latest 368.0 ps, mean 338.5 ps
+   * - ``top_route_9`` (`top_route_9.rst`_)
+     - 8cdcd63
+     - nap_top
+     - GDS from synthesis with two ECO rounds on port_route_7's views; sign-off stopped after slack, own checks in part
+     - -9.8 (sign-off, func SS, partition 0's rbus_ack)
+     - -28.4
+     - not run
+     - 0
+     - not run
+     - crossings failed (reset synchroniser into a lockup latch); flat spread 72.2 / 97.7 ps; clock slew 65.9 ps at SS
    * - ``bench_4`` (`bench_4.rst`_)
      - 927df3d and 96affd0
      - nap_top RTL
@@ -484,3 +504,6 @@ routing. RTL commits are those of this repository.
 .. _bench_4.rst: bench_4.rst
 .. _port_route_6.rst: port_route_6.rst
 .. _top_route_8.rst: top_route_8.rst
+.. _port_route_7.rst: port_route_7.rst
+.. _top_route_9.rst: top_route_9.rst
+.. _top_route_10.rst: top_route_10.rst

@@ -4,18 +4,18 @@ nap_port,bench_cycles,13437
 nap_port,bench_payload_share_pct,92.3
 nap_port,bench_rx_flits_per_kcycle,1000
 nap_port,bench_tx_flits_per_kcycle,1000
-nap_port,cell_area_um2,12433.6
+nap_port,cell_area_um2,12434.3
 nap_port,core_area_um2,17977.7
 nap_port,die_area_um2,18562.7
 nap_port,excepted_endpoints,0
 nap_port,exceptions,4
-nap_port,hold_slack_ns,0.00475
+nap_port,hold_slack_ns,0.004879
 nap_port,period_ns,1
-nap_port,power_mw,20.6551
-nap_port,setup_slack_ns,-0.001554
+nap_port,power_mw,20.6528
+nap_port,setup_slack_ns,0.041547
 nap_port,synth_cells,75325
 nap_port,timed_endpoints,67560
-nap_port,wire_length_um,486988
+nap_port,wire_length_um,486885
 nap_top,bench_credit_flit_share_pct,1.9
 nap_top,bench_cycles,13437
 nap_top,bench_payload_share_pct,92.3
