@@ -140,8 +140,11 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
   # A synchroniser's first stage never feeds a lockup latch, which
   # crossings takes for a second load of the stage: such a stage changes
-  # place with the flop before it.
-  for {set i 2} {$i < [llength $order] - 1} {incr i} {
+  # place with the flop before it, which may put it first in the chain
+  # (its scan input then comes from the port). In top_route_10 the end
+  # swap above had moved the NoC reset's first stage from the start to
+  # second place, right before the lockup latch.
+  for {set i 1} {$i < [llength $order] - 1} {incr i} {
     set flop [lindex $order $i]
     set before [lindex $order [expr {$i - 1}]]
     if {$sync_pattern ne "" && [string match $sync_pattern [[lindex $flop 0] getName]]
