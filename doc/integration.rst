@@ -9,7 +9,7 @@ straps and views. What the pins carry is specified in ``interface.rst``, and
 the sizes and budgets are derived in ``plan.rst``.
 
 These notes describe the block of the main branch, laid out in
-``port_route_6`` and ``top_route_8``. Release 1.0 is commit 6155d77
+``port_route_7`` and ``top_route_10``. Release 1.0 is commit 6155d77
 (``release_1``), and the release notes list what changed since. Figures
 come from the runs named with them. The block is not signed off (README),
 so several of them miss their targets.
@@ -25,16 +25,16 @@ Outline
      - run
    * - partition core
      - 142.9 x 125.8 um (17,978 um2)
-     - ``port_route_6``
+     - ``port_route_7``
    * - partition die
      - 145.0 x 128.0 um (18,563 um2)
-     - ``port_route_6``
+     - ``port_route_7``
    * - top die
      - 617.1 x 196.6 um (121,300 um2)
-     - ``top_route_8``
+     - ``top_route_10``
    * - channels between partitions
      - 8.0 um
-     - ``top_route_8``
+     - ``top_route_10``
    * - north band (buffer and table macros)
      - 60 um
      - ``top_route_3``
@@ -508,17 +508,18 @@ Known limits
   as fast as link and end-to-end credit allow, every port sent about 390
   while receiving 500 (the plan, Link rate for short packets).
 - A reset of one cluster alone is not supported.
-- The partition synthesizes 75,325 cells (``port_route_6``; sign-off counts
+- The partition synthesizes 75,325 cells (``port_route_7``; sign-off counts
   69,392 without buffers and ties) against the specification's 26,000, and the block holds about 313,000 before scan,
   tree and hold cells against its 122,000. Most of the partition is storage
   that the rates need, with ``RX_DEPTH`` at its floor of 8. No logic is added or
   cut to reach the figure, so the size is open.
 - The block is not signed off. The partition passes every sign-off check
-  but size and one setup endpoint (-1.6 ps at SS); the top misses setup by
-  -112.0 ps at SS on two scan inputs from its lockup latches and by up to
-  -26.0 ps on register bus return bits of partition 3, its clock slew by
-  1.5 ps at one tree pin at SS, and the spread over the hierarchy reads
-  113.4 ps against 100 (``port_route_6``, ``top_route_8``; README, Closed
-  and open). None of these paths reaches a pin, so the chip's timing at the
-  block's pins holds, but at the slow corner a register read of port 3 can
-  return wrong data bits until the return bits close.
+  but size, and the top passes setup and hold in every mode and corner
+  (``port_route_7``, ``top_route_10``). The top misses one crossing check,
+  where the NoC reset synchroniser's first stage also feeds a scan lockup
+  latch, its clock slew at one register file's leaf buffer (77.7 ps at SS,
+  72.7 ps at TT), and in flat timing shift hold at SS from register port
+  inputs (-9.5 ps; the top's own sign-off, which times those inputs
+  against its own registers, passes). None of these reaches a functional
+  path at the block's pins; the crossing's extra load is a scan input that
+  functional mode ignores.

@@ -139,26 +139,26 @@ Since release 1.0
 These changes are on the main branch and not yet released. The flow
 changed for the top's three misses (``port_route_5``, ``top_route_7``, on
 the RTL of release 1.0), and the RTL then changed as listed below. Both
-levels were laid out again from synthesis with all of it, the partition in
-``port_route_6`` and the top in ``top_route_8``; the README gives their
+levels were laid out again with all of it, the partition in
+``port_route_7`` and the top in ``top_route_10``; the README gives their
 figures. For the chip team:
 
 - The pins, the supplies and the views' kinds are unchanged. The outline
   grew with the partition's synthesis: the top is 617.1 x 196.6 um
-  (121,300 um2) and the partition 145.0 x 128.0 um in ``top_route_8``.
+  (121,300 um2) and the partition 145.0 x 128.0 um.
 - The noc_clk insertion falls: the trunk reaches the partition pins at
-  203 to 206 ps on global route's wires, the partition's latest register
-  is 368.5 ps behind its pin instead of 387.1 ps, and the latest register
-  of the hierarchy is at 566.0 ps instead of 640.3 ps. The Liberty views
+  209 to 216 ps on global route's wires, the partition's latest register
+  is 368.0 ps behind its pin instead of 387.1 ps, and the latest register
+  of the hierarchy is at 573.1 ps instead of 640.3 ps. The Liberty views
   carry the new figures, and the partition's views are tabled over the
   slew at its ``noc_clk`` pin.
-- New misses of ``top_route_8`` (README, Closed and open): top setup of
-  -112.0 ps on scan paths from two lockup latches and down to -26.0 ps on
-  register bus return bits of partition 3, partition setup of -1.6 ps on
-  one endpoint, and the hierarchy's spread of 113.4 ps.
-- The register bus inside the top is a chain of repeaters, and the
-  register side sits at the west end beside its pins, which shortens the
-  paths from the ``reg_`` pins.
+- The register bus inside the top is a chain of repeaters both ways, and
+  the register side sits at the west end beside its pins, which shortens
+  the paths from the ``reg_`` pins.
+- Misses of ``top_route_10`` (README, Open): a crossing check on the NoC
+  reset synchroniser, whose first stage also feeds a scan lockup latch;
+  the clock slew at one register file's leaf buffer (77.7 ps at SS); and in
+  flat timing shift hold from register port inputs (-9.5 ps at SS).
 
 RTL:
 

@@ -452,6 +452,16 @@ routing. RTL commits are those of this repository.
      - 0
      - not run
      - crossings failed (reset synchroniser into a lockup latch); flat spread 72.2 / 97.7 ps; clock slew 65.9 ps at SS
+   * - ``top_route_10`` (`top_route_10.rst`_)
+     - 8cdcd63
+     - nap_top
+     - GDS from synthesis with two ECO rounds (setup ECO) on port_route_7's views; sign-off, own checks
+     - +18.1 (sign-off, func SS)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - 0
+     - cell area 3,732 um2; crossings open (reset synchroniser into a lockup latch); flat spread 77.4 / 82.0 ps; clock slew 77.7 ps at SS open; flat shift hold -9.5 ps open
    * - ``bench_4`` (`bench_4.rst`_)
      - 927df3d and 96affd0
      - nap_top RTL

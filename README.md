@@ -10,21 +10,25 @@ behind bit-sliced, time-slotted crossbars), the four destination tables
 (`fakeregfile_64x64`), the top divider, the reset controller and a register
 port on its own clock.
 
-![nap_top routed: four partitions on the south, buffer slices and tables in the band, 617.1 x 196.6 um (run top_route_8)](doc/images/nap_top_route.png)
+![nap_top routed: four partitions on the south, buffer slices and tables in the band, 617.1 x 196.6 um (run top_route_10)](doc/images/nap_top_route.png)
 
-The figures below come from one `make signoff` on this machine at commit
-7832d39 (RTL of 8cdcd63): both levels from synthesis to GDS, ECOs
-included, the `signoff` command on each level and the project's own
-checks. The partition is `port_route_6` and the top `top_route_8`; later
-commits change only the bench, documents, run records, `runs/signoff.csv` and
-`signoff/pending`. **The block is not signed off.** The partition passes every sign-off check but
-two, its size (69,392 cells against at most 39,000) and one setup endpoint
-at -1.6 ps. The top passes 27 checks, drc, lvs, electrical and clocks
-among them, and misses setup by -112.0 ps at SS on two scan inputs and by
-up to -26.0 ps on four register bus return bits. `check-targets-nap_top`
-misses the clock slew by 1.5 ps at one tree pin, and flat timing misses
-the hierarchy's spread (113.4 ps against 100). Each miss is a row of
-`signoff/pending`, and Closed and open below gives its cause.
+The figures below come from layouts made on this machine with the flow of
+commit fec56e7: the partition `port_route_7` (from the placement of
+`port_route_6`) and the top `top_route_10` on its views, whose first ECO
+round ran the ECO script of 7fa21e3 (`runs/top_route_10.rst`), then the `signoff`
+command on each level and the project's own checks, the steps of `make
+signoff` run one by one. Later commits change the run records, the
+documents, `runs/signoff.csv`, `signoff/pending` and one scan stitching
+line that is not laid out yet. **The block is not signed off.** The
+partition passes every sign-off check but its size (69,392 cells against at
+most 39,000). The top passes setup and hold in every mode and corner and
+misses one crossing check, where the NoC reset synchroniser's first stage
+feeds a lockup latch, and `check-targets-nap_top` misses the clock slew at
+one register file's leaf buffer (77.7 ps at SS against 60). Each miss is a
+row of `signoff/pending`, and Open below gives its cause. Flat timing
+misses shift hold from register port inputs by 9.5 ps, which the top's own
+sign-off passes. The clock reports give 48 verdicts, all PASS, and the
+hand-off views were built.
 
 Release 1.0 is commit 6155d77 (`release_1`, below). It is not signed off
 either, and the release notes list everything that changed since.
@@ -76,7 +80,7 @@ does not measure.
 | `make flat-timing` | both routed netlists with their SPEF in one OpenSTA session per mode and corner (func and shift at SS, TT and FF), three at a time |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode) in `build/<level>/views/` with a manifest; each LEF is compared with its DEF by `scripts/check_lef_pins.tcl` |
 | `make clock-reports` | clock latency and skew reports per level, mode and corner in `build/<level>/clock/`, each with a verdict line |
-| `make eco-nap_port`, `eco-nap_top` | the ECO stage on the routed database, part of the chain to GDS: hold lists of every corner and mode on the extracted wires, then delay cells in front of the listed endpoints, routed in the same session |
+| `make eco-nap_port`, `eco-nap_top` | the ECO stage on the routed database, part of the chain to GDS: hold lists of every corner and mode on the extracted wires, then delay cells in front of the listed endpoints, routed in the same session; at the top the same session first repairs setup at SS and rebuilds a failing endpoint's buffer chain on a straight line |
 | `make bench-disable-race` | the bench with two checkers bound inside the design: read latency, and the fabric registers' clock phase behind the top's fabric multicycles |
 | `make bench-reset-start` | the bench's `reset_start` test from 500 random power-up states (Verilator `--x-initial unique`, one seed each); it fails if any state leaves a fabric or link output high 7 cycles after `noc_rst_n` falls |
 
@@ -88,10 +92,9 @@ route is the longest serial step.
 
 ## Targets and results
 
-Figures come from `port_route_6` and `top_route_8` (`runs/`), the
-`make signoff` of 7832d39, unless another run is named. Timing is at SS
-with 5% derates and the specification's uncertainty; sign-off figures are
-from `signoff run`.
+Figures come from `port_route_7` and `top_route_10` (`runs/`), laid out at
+fec56e7, unless another run is named. Timing is at SS with 5% derates and
+the specification's uncertainty; sign-off figures are from `signoff run`.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -101,76 +104,60 @@ from `signoff run`.
 | coverage | 90% of lines and branches | partition 99.9% of lines, 99.6% of branches; top 100% and 100% | sign-off |
 | mutants | 85% of all, 70% of control | partition 93.3% and 100%; top 90% and 95% | sign-off |
 | credit-flit share, two-way traffic | well under 1% (plan) | 1.9% (open) | sign-off bench |
-| partition setup and hold | no negative slack | setup -1.6 ps at SS on one endpoint (open), hold +4.8 ps (worst over func and shift, SS, TT and FF) | `port_route_6` |
-| partition slew, capacitance | Liberty and SDC limits | pass | `port_route_6` |
-| top setup and hold | no negative slack | setup -112.0 ps at SS on 6 endpoints (two scan inputs from lockup latches, four register bus return bits) and -12.1 ps at TT on one (open); hold +10.0 ps (worst over func and shift, SS, TT and FF) | `top_route_8` |
-| top slew | Liberty and SDC limits | pass (electrical, 13 of 13) | `top_route_8` |
-| partition size | about 26,000 cells | 69,392 counted by sign-off, buffers and ties aside (75,325 synthesized; open) | `port_route_6` |
-| block size | about 122,000 placed cells | 365,507 placed (4 x 84,592 in the partitions, 27,139 at the top; 313,000 before scan, tree and hold cells) (open) | `port_route_6`, `top_route_8` |
-| partition utilization | 62% as placement starts | 62.22% (core 142.9 x 125.8 um) | `port_route_6` |
-| partition die | at most 18,600 um2 | 18,563 um2 (145.044 x 127.980 um) | `port_route_6` |
-| top die | at most 121,500 um2 | 121,299 um2 (617.112 x 196.560 um) | `top_route_8` |
-| channels | at most 10 um | 8.03 um | `top_route_8` |
-| SLVT share | at most 35% | partition 5.97%, top 11.93% | check-targets |
-| insertion, partition alone | (the plan's budget: 340 ps mean, 370 ps latest) | 368.5 / 358.3 / 344.8 ps latest (noc_clk / clk_div2 / clk_div4), 338.7 ps mean (noc_clk) from its pin | `port_route_6` |
-| insertion from the top pin | 595 ps noc_clk, 714 ps divided | 566.0 ps noc_clk (partition registers; the top's own 549.8 ps), 604.2 ps clk_div2, 524.7 ps clk_div4, over the whole hierarchy | `make flat-timing` in the run |
-| skew within a partition | 80 ps | 53.7 ps over all register clock pins | `port_route_6` |
-| skew across the hierarchy | 100 ps | top registers 76.9 / 58.1 ps (all / worst path) in func, 76.9 / 69.8 ps in shift; whole hierarchy 113.4 ps over all registers in func and 113.7 ps in shift (open), 58.9 / 69.9 ps on the worst path | check-targets, flat timing |
-| clock slew | 60 ps at TT (kit), built for SS | partition 31.9 ps; top 61.5 ps at SS at the input of its noc_clk tree root (open), 58.3 ps at TT; sign-off's clocks check passes at both levels | sign-off, check-targets |
-| static IR drop | 1.5% a level | partition 0.58%, top 0.81% | sign-off |
+| partition setup and hold | no negative slack | setup +41.5 ps, hold +4.9 ps (worst over func and shift, SS, TT and FF) | `port_route_7` |
+| partition slew, capacitance | Liberty and SDC limits | pass | `port_route_7` |
+| top setup and hold | no negative slack | setup +18.1 ps, hold +9.7 ps (worst over func and shift, SS, TT and FF) | `top_route_10` |
+| register reads at SS | every read returns the register | return bits pass setup: partition 3's worst +58.6 ps, partition 0's acknowledge +85.8 ps | `top_route_10` sign-off |
+| top slew | Liberty and SDC limits | pass (electrical, 13 of 13) | `top_route_10` |
+| partition size | about 26,000 cells | 69,392 counted by sign-off, buffers and ties aside (75,325 synthesized; open) | `port_route_7` |
+| block size | about 122,000 placed cells | 365,455 placed (4 x 84,602 in the partitions, 27,047 at the top; 313,000 before scan, tree and hold cells) (open) | `port_route_7`, `top_route_10` |
+| partition utilization | 62% as placement starts | 62.22% (core 142.9 x 125.8 um) | `port_route_7` |
+| partition die | at most 18,600 um2 | 18,563 um2 (145.044 x 127.980 um) | `port_route_7` |
+| top die | at most 121,500 um2 | 121,299 um2 (617.112 x 196.560 um) | `top_route_10` |
+| channels | at most 10 um | 8.03 um | `top_route_10` |
+| SLVT share | at most 35% | partition 5.97%, top 13.60% | check-targets |
+| insertion, partition alone | (the plan's budget: 340 ps mean, 370 ps latest) | 368.0 / 357.4 / 344.2 ps latest (noc_clk / clk_div2 / clk_div4), 338.5 ps mean (noc_clk) from its pin | `port_route_7` |
+| insertion from the top pin | 595 ps noc_clk, 714 ps divided | 573.1 ps noc_clk (partition registers; the top's own 560.1 ps), 569.0 ps clk_div2, 531.0 ps clk_div4, over the whole hierarchy | `make flat-timing` |
+| skew within a partition | 80 ps | 53.3 ps over all register clock pins | `port_route_7` |
+| skew across the hierarchy | 100 ps | top registers 39.6 / 35.3 ps (all / worst path) in func, 59.9 / 53.8 ps in shift; whole hierarchy 77.4 ps over all registers in func and 82.0 ps in shift | check-targets, flat timing |
+| clock slew | 60 ps at TT (kit), built for SS | partition 32.2 ps; top 77.7 ps at SS at one register file's leaf buffer (open), 72.7 ps there at TT; sign-off's clocks check passes at both levels | sign-off, check-targets |
+| static IR drop | 1.5% a level | partition 0.58%, top 0.79% | sign-off |
 | DRC, LVS, antenna | as a stock block | partition drc and lvs pass, 0 routing violations; top drc and lvs pass, 0 routing violations | sign-off |
-| dividers in phase, four-state reset | shown in Icarus | pass (every control output known, all five dividers in phase, 8-cycle reset) | `make reset-sim` in the run |
-| reset from a random start state | outputs low 7 cycles after the fall | 0 of 500 random power-up states fail | `make bench-reset-start` in the run |
-| scan shift | every chain | partition 16 of 16, top 72 of 72 chains on the routed netlists | own scan simulation in the run |
-| flat timing | no negative slack, every endpoint constrained | fails: setup -112.0 ps (SS) and -12.1 ps (TT) on the top's scan paths, -1.5 ps on the partition path in each copy, shift hold -1.5 ps at one register port input, and the spread above; every other slack passes and every endpoint is constrained at SS, TT and FF (open) | `make flat-timing` in the run |
-| power | (estimate) | partition 20.7 mW; top 208.2 mW with the four partitions (TT, workload) | sign-off |
-| sign-off | SIGNOFF PASS | Partition: SIGNOFF FAIL in the run (25 passed; slack failed, size open), then SIGNOFF OPEN with the slack row added (26 passed; open: size, slack; record passes). Top: SIGNOFF FAIL in the run (27 passed; slack failed at TT, which had no row then, and levels on the partition's FAIL); with the rows, slack and levels read OPEN (`--only slack,levels`) | both levels |
+| dividers in phase, four-state reset | shown in Icarus | pass (every control output known, all five dividers in phase, 8-cycle reset) | `make reset-sim` |
+| reset from a random start state | outputs low 7 cycles after the fall | 0 of 500 random power-up states fail | `make bench-reset-start` |
+| scan shift | every chain | partition 16 of 16, top 72 of 72 chains on the routed netlists | own scan simulation |
+| flat timing | no negative slack, every endpoint constrained | fails on shift hold from register port inputs: -9.5 ps at SS on 6 endpoints, -0.7 ps at TT on 3 (open); setup passes (+15.9 ps at SS), functional hold passes, and every endpoint is constrained at SS, TT and FF | `make flat-timing` |
+| power | (estimate) | partition 20.7 mW; top 208.5 mW with the four partitions (TT, workload) | sign-off |
+| sign-off | SIGNOFF PASS | Partition: SIGNOFF OPEN (26 passed; open: size). Top: SIGNOFF FAIL in the run (27 passed; crossings failed, levels open on the partition's size); with the crossing's row in `signoff/pending`, crossings and levels read OPEN (`--only crossings,levels`) | both levels |
 
-## Closed and open
+## Open
 
-Closed in this work, each with its test or run:
-
-- The transmit link credit counters wrapped at 64 and stopped the link.
-  They are 10 bits a VC, and a router port may have up to 969 slots a VC
-  (`link_depth` at 64, 100 and 969 slots; `runs/bench_4.rst`).
-- A port disabled by `CTRL.enable` lost `tx_credit` pulses and received
-  flits, left a credit flit on the link and counted it again each cycle.
-  The link side of both directions now runs on the free clocks with its
-  datapath steps held by the gates' enable, header decode stops at the
-  clear, and an open received packet is delivered before the pause
-  (`pause_slots`, `pause_credit_flit`, `pause_peer_credit`,
-  `pause_resume_flit`, `pause_straddle`, `pause_return`, `pause_drop`;
-  design review row C18).
-- The fabric outputs reset one cycle late from some power-up states. The
-  datapath clock gates are held open in reset (`make bench-reset-start`:
-  0 of 500 random power-up states fail, 11 on the earlier RTL).
-- The partition views took the noc_clk pin slew from an old trunk. Their
-  clock-to-output arcs and checks are tabled over that slew (5 to 120 ps),
-  and `top_route_8` was built and signed off on them.
-- The partition tree lost its balance with the link side on the free
-  clk_div2 (the padding target rose to 370 ps). The tree stage takes out
-  the tree builder's delay buffers that hold a whole branch behind
-  (`port_route_6`: latest noc_clk register 368.5 ps, mean 338.7 ps).
-- The minimum NoC reset is 8 `noc_clk` cycles, and the documents state the
-  one-flit rate's condition, the views' fabric checks and the interface
-  details that a reader had to guess.
-
-Open, each a row of `signoff/pending` with its figure and cause unless
-noted:
+Each item is a row of `signoff/pending` with its figure and cause, unless
+noted.
 
 - Partition size: 69,392 cells counted by sign-off against at most 39,000
   (the specification's 26,000), and about 313,000 in the block against its
   122,000. Most of the partition is storage that the rates need, with
   `RX_DEPTH` at its floor of 8; no logic is added or cut to reach the
   figure.
-- Partition setup: -1.6 ps at SS on one endpoint, from the serializer's
-  header register on the gated clk_div2 to a link credit counter on the
-  free noc_clk, whose tree reaches its registers about 35 ps before the
-  gated trees, behind a 127 ps hold delay cell (`runs/port_route_6.rst`).
-- Top setup: -112.0 ps at SS on 6 endpoints and -12.1 ps at TT on one. Two are scan inputs of read registers over partition 3 (`rd_data_q[999]`, `rd_data_q[958]`), on paths of half a noc_clk period from the top's lockup latches at the band centre across four repeated hops; four are register bus return bits of partition 3 (`rbus_rdata[16]`, `[21]`, `[11]` and `[31]` into `u_regport.noc_rdata`, -26.0 to -7.3 ps), which the bus design leaves to repair (design review row C16).
-- Top clock slew at SS: 61.5 ps at the input of the top's noc_clk tree
-  root, against 60 ps (58.3 ps at TT); `check-targets-nap_top` fails on it.
-- Flat timing: the hierarchy's spread of 113.4 ps (func) and 113.7 ps (shift) against 100, from the earliest partition register to the top's latest clk_div2 register (604.2 ps), and a shift hold of -1.5 ps from `reg_addr[3]` into the register side, beside the setup misses above (`flat_timing`).
+- Top crossings: the NoC reset synchroniser's first stage
+  (`u_rst_ctl.u_noc_sync.meta`) feeds the lockup latch of scan chain 64
+  besides its second stage. The stitch's swap that keeps a chain from
+  starting on a synchroniser moved it to second place, the last noc_clk flop
+  before the chain takes clk_div2. The scan input path is dead in
+  functional mode. The stitch script lets such a stage change place with
+  the first flop from 4fa2740, which is not laid out yet
+  (`runs/top_route_10.rst`).
+- Top clock slew at SS: 77.7 ps at the leaf buffer of one register file
+  (`u_slice2_u_ram2_u_macro_clock/A`, 72.7 ps at TT), against 60 ps;
+  `check-targets-nap_top` fails on it. The buffer hangs on the level above
+  the nearest clk_div2 leaf, which after leaf padding drives 13 pads and two
+  such buffers over 40 um.
+- Flat timing: shift hold at SS misses by 9.5 ps on 6 register port inputs
+  into the register side (-0.7 ps at TT on 3). The flat input budget counts
+  from the hierarchy's mean noc_clk register, about 75 ps before the
+  register side's shift clock; the top's sign-off, which counts from its own
+  registers, passes (`flat_timing`).
 - Credit flits take 1.9% of the links in the two-way workload, over the
   plan's 1% (not a sign-off item).
 - Surviving mutants: at the top 9 (a room check whose inverted bit cannot
@@ -181,11 +168,10 @@ noted:
   21 (address bit 5 forced low in the `OVERRUNS` read decode, which then
   also matches offset 0x27, an offset that is not mapped and answers
   `reg_error`), and 25 (`!run` stuck at 0 in the drop pops of
-  `nap_link_rx`, which lets a drop run on through a pause). `pause_return`
-  kills the new logic's survivors 19 and 90 at the top. `pause_drop` fails
-  on the change of 25 made in the RTL, at every seed tried, but the
-  partition's draw, which now runs it (`designs/nap_port.json`), still
-  counts 25 as surviving; why its netlist mutant passes is not traced.
+  `nap_link_rx`, which lets a drop run on through a pause). `pause_drop`
+  fails on the change of 25 made in the RTL, at every seed tried, but the
+  partition's draw still counts 25 as surviving; why its netlist mutant
+  passes is not traced.
 - `scan_en` reaches the partitions' pins at more slew than their views'
   tables cover (705 ps and 323.5 ps for `scan_mode` in `release_1`; not
   measured again). Shift runs at 10 ns, so timing holds.
