@@ -6,7 +6,7 @@ of 5ff6116, built by ``make gds-nap_port`` on this machine from the
 placement of ``port_route_6`` (synthesis, floorplan, grid, scan and
 placement repeat exactly at the same thread count, so they were not run
 again). Stages ran on 4 threads and the detailed route and ECO on 12. The
-top was built on this partition in ``top_route_9``.
+top was built on this partition in ``top_route_9`` and ``top_route_10``.
 
 Cause of the setup miss of ``port_route_6``
 -------------------------------------------
