@@ -54,15 +54,18 @@ for {set k 0} {$k < $chain_count} {incr k} {
 }
 set ports [lsort -integer -index 1 $ports]
 
-# Synchroniser first stages never start or end a chain.
-# A chain must not start or end on a synchroniser's first stage, nor on a
-# flop of a branch named in SCAN_END_BRANCHES_AVOIDED, whose data would reach
+# CHAIN ENDS
+# A chain must not end on a synchroniser's first stage, since the scan
+# output port would be a second load of the stage. Neither end may lie on a
+# branch named in SCAN_END_BRANCHES_AVOIDED, whose flops would then talk to
 # a scan port timed on another clock.
 set sync_pattern $::env(SCAN_SYNC_PATTERN)
 set avoided_branches [expr {[info exists ::env(SCAN_END_BRANCHES_AVOIDED)] ? $::env(SCAN_END_BRANCHES_AVOIDED) : {}}]
 proc is_sync {flop} {
-  expr {($::sync_pattern ne "" && [string match $::sync_pattern [[lindex $flop 0] getName]])
-        || [lindex $flop 1] in $::avoided_branches}
+  expr {$::sync_pattern ne "" && [string match $::sync_pattern [[lindex $flop 0] getName]]}
+}
+proc avoided_at {end flop} {
+  expr {[lindex $flop 1] in $::avoided_branches || ($end eq "end" && [is_sync $flop])}
 }
 
 # Branches whose flops may not end a chain are walked first, so that the
@@ -130,7 +133,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
   foreach end {0 end} step {1 -1} {
     set index [expr {$end eq "end" ? [llength $order] - 1 : 0}]
     set other $index
-    while {[is_sync [lindex $order $other]]} {
+    while {[avoided_at $end [lindex $order $other]]} {
       incr other $step
     }
     set swap [lindex $order $other]
@@ -140,15 +143,11 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
   # A synchroniser's first stage never feeds a lockup latch, which
   # crossings takes for a second load of the stage: such a stage changes
-  # place with the flop before it, which may put it first in the chain
-  # (its scan input then comes from the port). In top_route_10 the end
-  # swap above had moved the NoC reset's first stage from the start to
-  # second place, right before the lockup latch.
+  # place with the flop before it, which may put it first in the chain.
   for {set i 1} {$i < [llength $order] - 1} {incr i} {
     set flop [lindex $order $i]
     set before [lindex $order [expr {$i - 1}]]
-    if {$sync_pattern ne "" && [string match $sync_pattern [[lindex $flop 0] getName]]
-        && [lindex $order [expr {$i + 1}] 1] ne [lindex $flop 1] && [lindex $before 1] eq [lindex $flop 1]} {
+    if {[is_sync $flop] && [lindex $order [expr {$i + 1}] 1] ne [lindex $flop 1] && [lindex $before 1] eq [lindex $flop 1]} {
       lset order $i $before
       lset order [expr {$i - 1}] $flop
     }
