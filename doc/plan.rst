@@ -793,8 +793,10 @@ Top
 The top builds an H trunk of BUFx24 cells from its ``noc_clk`` pin down to
 the middle of the partition row and out to the middle of each pair of
 partitions, which drives the two clock pins of the pair, so every partition
-sees the same cells and wire lengths. Each arm of about 150 um has a
-repeater at its middle, and each pair buffer drives a repeater halfway to
+sees the same cells and wire lengths. Each arm of about 150 um starts at a
+buffer of its own at the centre and has a repeater at its middle. One
+centre buffer driving both arms gave 58.5 ps of slew at SS at the arm
+repeaters in ``top_route_10``. Each pair buffer drives a repeater halfway to
 each of its two pins, so that the slew at the partition pins stays under 60
 ps at SS (a pair buffer driving both pins 76 um away gave 59.4 to 64.5 ps
 in ``top_route_6``). The head stands beside the pin and is the only
@@ -821,18 +823,24 @@ stage writes. Early leaves are padded up to the same time, once on the
 placement estimate and again after global route on its wire estimate. Each
 register file clock pin gets a leaf buffer of its own, driven from the
 level above the nearest clk_div2 leaf, since as a macro sink the tree
-builder would clock it well ahead of its flops.
+builder would clock it well ahead of its flops. That level's driver stands
+34 to 57 um away, and the leaf buffer is a heavy load at the end of the
+branch, so BUFx12 repeaters keep every hop to it within 30 um. At 49.6 um
+without one, a leaf buffer had 77.7 ps of slew at SS in ``top_route_10``,
+where the router took the net over 117 um, mostly on M4 and M5.
 
 In shift mode the register side takes noc_clk through its clock
 multiplexer. That input is a branch of BUFx12 cells, one every 60 um from
 the band centre to the multiplexer, laid first from the trunk head's net to
 measure its delay and then hung on the latest stage of the root delay chain from
 which it still reaches the target, with BUFx4 delay cells at the
-multiplexer for the rest. The target is 20 ps ahead of the partition
-registers, because the routed branch came out 30 ps behind its estimate
-in ``top_route_8``, where flat timing then missed shift hold by 1.5 ps
-from ``reg_addr[3]`` into the register side. Functional mode blocks the
-branch at the select gate.
+multiplexer for the rest. The target is 60 ps ahead of the partition
+registers. The routed branch came out 30 ps behind its estimate in
+``top_route_8`` and 46 ps behind in ``top_route_10``, and the flat shift
+budget of the register port counts from the hierarchy's mean noc_clk
+register, which was 60 ps ahead of the partition registers' functional
+target in ``top_route_10``. Functional mode blocks the branch at the
+select gate.
 
 Every load of a tree builder's net more than 60 um from its driver gets a
 repeater halfway, once the register files' leaf buffers are hung. Such
@@ -852,8 +860,9 @@ equal count, one chain each, and the chains take the scan ports in the
 order of their pins. Within its stripe a chain takes one root clock branch
 after another (the tree below one root gate or the clock pin), walking the
 stripe north and south in turn, with a DLLx1 lockup latch on the launching
-branch's clock at each change of branch. No chain starts or ends on a
-synchroniser's first stage. At the top a chain walks east through the few
+branch's clock at each change of branch. No chain ends on a
+synchroniser's first stage, whose scan output port would be a second load
+of the stage. At the top a chain walks east through the few
 noc_clk flops at the band centre and then takes clk_div2. Its clk_div2 pass
 starts beside the last noc_clk flop, runs east to the end of its stripe,
 and comes back west past the centre. The path from a lockup latch to the
@@ -862,7 +871,8 @@ short. Turning back at the east end instead put four repeated hops on it
 and missed setup by 112.0 ps at SS (``top_route_8``). A synchroniser's
 first stage never comes last before a lockup latch, since sign-off's
 crossing check then counts the latch as a second load of the stage, so
-such a stage changes place with the flop before it.
+such a stage changes place with the flop before it, even where that puts it
+first in its chain.
 
 .. list-table::
    :header-rows: 1

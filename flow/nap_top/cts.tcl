@@ -197,6 +197,11 @@ foreach net [$block getNets] {
 if {![llength $leaves]} {
   error "no leaf of the clk_div2 tree"
 }
+# A register file's leaf buffer is a heavy load at the far end of its
+# branch, 34 to 57 um from the driver. One at 49.6 um had 77.7 ps of slew
+# at SS in top_route_10, where the router took its net over 117 um, mostly
+# on M4 and M5, so repeaters keep every hop to it within 30 um.
+set regfile_repeaters 0
 set macros [dict create]
 foreach entry $ram_pins {
   dict lappend macros [[lindex $entry 0] getInst] [lindex $entry 0]
@@ -215,16 +220,32 @@ dict for {macro pins} $macros {
   }
   set name [string map {. _} [$macro getName]]_clock
   set buffer [odb::dbInst_create $block $leaf_master $name]
-  $buffer setLocation [expr {[$box xMin] - 2000}] [$box yMin]
+  set x1 [expr {[$box xMin] - 2000}]
+  set y1 [$box yMin]
+  $buffer setLocation $x1 $y1
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set upper [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $upper
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach pin $pins {
     $pin connect $net
   }
+
+  lassign [[$upper getFirstOutput] getAvgXY] found x0 y0
+  set hops [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 30000.0))}]
+  set load $buffer
+  for {set i [expr {$hops - 1}]} {$i >= 1} {incr i -1} {
+    set fraction [expr {double($i) / $hops}]
+    insert_buffer -net [$upper getName] -load_pins [get_pins [$load getName]/A] -buffer_cell $clock_buffer \
+      -buffer_name regfile_repeater_$regfile_repeaters -net_name regfile_repeater_${regfile_repeaters}_net \
+      -location [list [expr {($x0 + $fraction * ($x1 - $x0)) / 1000.0}] [expr {($y0 + $fraction * ($y1 - $y0)) / 1000.0}]]
+    set load [[[[$load findITerm A] getNet] getFirstOutput] getInst]
+    incr regfile_repeaters
+  }
 }
+puts "register file clocks: $regfile_repeaters repeaters"
 
 # LONG TREE WIRES
 # A load of a tree builder's net more than 60 um from its driver gets a
@@ -306,11 +327,15 @@ foreach iterm [$port_net getITerms] {
 if {[llength [$port_net getITerms]] != 1} {
   error "the noc_clk pin net drives more than the trunk head"
 }
-set centre [tree_buffer trunk_centre $trunk_master $centre_x $row_y $head]
-set west [tree_buffer trunk_west $trunk_master $west_x $row_y \
-  [tree_buffer trunk_west_middle $trunk_master [expr {($centre_x + $west_x) / 2}] $row_y $centre]]
-set east [tree_buffer trunk_east $trunk_master $east_x $row_y \
-  [tree_buffer trunk_east_middle $trunk_master [expr {($centre_x + $east_x) / 2}] $row_y $centre]]
+# Each arm has its own buffer at the centre: one buffer driving both arms,
+# 86 um each to their middle repeaters, gave 58.5 ps of slew at SS there
+# (top_route_10).
+foreach side {west east} {
+  set arm_x [set ${side}_x]
+  set $side [tree_buffer trunk_$side $trunk_master $arm_x $row_y \
+    [tree_buffer trunk_${side}_middle $trunk_master [expr {($centre_x + $arm_x) / 2}] $row_y \
+      [tree_buffer trunk_centre_$side $trunk_master $centre_x $row_y $head]]]
+}
 # Each pair buffer drives a repeater halfway to each of its partition
 # pins: driving both pins 76 um away itself, it gave 59.4 to 64.5 ps of
 # slew at SS at the pins (top_route_6).
@@ -322,7 +347,7 @@ foreach entry $pin_x_list side {west west east east} {
   incr index
 }
 detailed_placement
-foreach name {trunk_head trunk_centre trunk_west_middle trunk_west trunk_east_middle trunk_east
+foreach name {trunk_head trunk_centre_west trunk_centre_east trunk_west_middle trunk_west trunk_east_middle trunk_east
               trunk_pin_0 trunk_pin_1 trunk_pin_2 trunk_pin_3} {
   [$block findInst $name] setPlacementStatus FIRM
 }
@@ -378,7 +403,7 @@ foreach clock {clk_div2 noc_clk} {
     }
     if {$clock eq "clk_div2"} {
       set net $head
-      set skip trunk_centre
+      set skip {trunk_centre_west trunk_centre_east}
     } else {
       set net [[$div2_gate findITerm CLK] getNet]
       set skip $divider_gates
@@ -508,10 +533,13 @@ foreach name {u_clkdiv.u_gate_div2.u_icg spine_centre spine_west_middle spine_we
     }
   }
 }
-# The register side is aimed 20 ps ahead of the partition registers: the
-# routed branch came out 30 ps behind this estimate in top_route_8, where
-# flat timing then missed shift hold by 1.5 ps from reg_addr[3] into it.
-set shift_target [expr {$clock_target - 20.0}]
+# The register side is aimed 60 ps ahead of the partition registers. The
+# routed branch came out 30 ps behind this estimate in top_route_8 and 46 ps
+# in top_route_10, and the flat shift budget of the register port counts
+# from the hierarchy's mean noc_clk register, 478.3 ps at SS in
+# top_route_10, where shift hold missed by 9.5 ps at a register side at
+# 554.1 ps.
+set shift_target [expr {$clock_target - 60.0}]
 set stage $head
 foreach net $stages {
   set driver [$net getFirstOutput]
