@@ -192,7 +192,8 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   # has that chain rebuilt on the straight line from the chain's driver,
   # with a super low-Vt BUFx16f every 80 um. In top_route_10 one crossbar
   # bit to slice 3 ran through 12 such buffers in 826 ps, where its
-  # neighbours met setup.
+  # neighbours met setup. A buffer behind an input port ends the chain and
+  # stays, since the port net has no driver to start the line from.
   set rebuilt 0
   set failing [lmap path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
     get_property $path endpoint
@@ -205,7 +206,8 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
     set chain {}
     set driver [[$end getNet] getFirstOutput]
     while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
-           && [llength [[$driver getNet] getITerms]] == 2 && ![[$driver getNet] isDoNotTouch]} {
+           && [llength [[$driver getNet] getITerms]] == 2 && ![[$driver getNet] isDoNotTouch]
+           && [[[[$driver getInst] findITerm A] getNet] getFirstOutput] ne "NULL"} {
       lappend chain [$driver getInst]
       set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
     }
