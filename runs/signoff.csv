@@ -21,17 +21,17 @@ nap_top,bench_cycles,13437
 nap_top,bench_payload_share_pct,92.3
 nap_top,bench_rx_flits_per_kcycle,1000
 nap_top,bench_tx_flits_per_kcycle,1000
-nap_top,cell_area_um2,3732.41
+nap_top,cell_area_um2,3752.98
 nap_top,core_area_um2,119547
 nap_top,die_area_um2,121300
 nap_top,excepted_endpoints,9670
 nap_top,exceptions,22
-nap_top,hold_slack_ns,0.009655
+nap_top,hold_slack_ns,0.009982
 nap_top,max_delays_ns,13
 nap_top,multicycles,7
 nap_top,period_ns,1
-nap_top,power_mw,208.5
-nap_top,setup_slack_ns,0.018079
+nap_top,power_mw,208.579
+nap_top,setup_slack_ns,0.01179
 nap_top,synth_cells,12006
 nap_top,timed_endpoints,31901
-nap_top,wire_length_um,943119
+nap_top,wire_length_um,942341
