@@ -322,7 +322,7 @@ plusargs (``test=...``), and open items are in ``signoff/pending`` and the READM
        the read multiplexer (the plan, Floorplan). They were left to repair
        until ``top_route_8``, where those of partition 3 took a detour and
        missed setup by up to 26.0 ps at SS.
-     - sign-off ``slack`` setup/func/SS at the top (``top_route_10``: worst return path +58.6 ps)
+     - sign-off ``slack`` setup/func/SS at the top (``top_route_11``: worst return path +33.7 ps)
    * - C17
      - The plan held the reset controller to the band centre and its
        ``cfg_rst_n`` synchroniser to the register side at once; by module

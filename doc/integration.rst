@@ -9,7 +9,7 @@ straps and views. What the pins carry is specified in ``interface.rst``, and
 the sizes and budgets are derived in ``plan.rst``.
 
 These notes describe the block of the main branch, laid out in
-``port_route_7`` and ``top_route_10``. Release 1.0 is commit 6155d77
+``port_route_7`` and ``top_route_11``. Release 1.0 is commit 6155d77
 (``release_1``), and the release notes list what changed since. Figures
 come from the runs named with them. The block is not signed off (README),
 so several of them miss their targets.
@@ -31,10 +31,10 @@ Outline
      - ``port_route_7``
    * - top die
      - 617.1 x 196.6 um (121,300 um2)
-     - ``top_route_10``
+     - ``top_route_11``
    * - channels between partitions
      - 8.0 um
-     - ``top_route_10``
+     - ``top_route_11``
    * - north band (buffer and table macros)
      - 60 um
      - ``top_route_3``
@@ -514,12 +514,7 @@ Known limits
   that the rates need, with ``RX_DEPTH`` at its floor of 8. No logic is added or
   cut to reach the figure, so the size is open.
 - The block is not signed off. The partition passes every sign-off check
-  but size, and the top passes setup and hold in every mode and corner
-  (``port_route_7``, ``top_route_10``). The top misses one crossing check,
-  where the NoC reset synchroniser's first stage also feeds a scan lockup
-  latch, its clock slew at one register file's leaf buffer (77.7 ps at SS,
-  72.7 ps at TT), and in flat timing shift hold at SS from register port
-  inputs (-9.5 ps; the top's own sign-off, which times those inputs
-  against its own registers, passes). None of these reaches a functional
-  path at the block's pins; the crossing's extra load is a scan input that
-  functional mode ignores.
+  but size, and the top every one but ``levels``, which carries the
+  partition's size (``port_route_7``, ``top_route_11``). Flat timing passes
+  with every endpoint constrained. The top's skew in shift (98.2 ps against
+  100) and the flat shift hold at FF (+4.3 ps) have little margin.

@@ -794,9 +794,10 @@ The top builds an H trunk of BUFx24 cells from its ``noc_clk`` pin down to
 the middle of the partition row and out to the middle of each pair of
 partitions, which drives the two clock pins of the pair, so every partition
 sees the same cells and wire lengths. Each arm of about 150 um starts at a
-buffer of its own at the centre and has a repeater at its middle. One
-centre buffer driving both arms gave 58.5 ps of slew at SS at the arm
-repeaters in ``top_route_10``. Each pair buffer drives a repeater halfway to
+buffer of its own at the centre and has a repeater at its middle. The
+86 um wire to that repeater sets the worst clock slew of the top: 58.5 ps
+at SS with one centre buffer for both arms (``top_route_10``) and 57.5 ps
+with one an arm (``top_route_11``). Each pair buffer drives a repeater halfway to
 each of its two pins, so that the slew at the partition pins stays under 60
 ps at SS (a pair buffer driving both pins 76 um away gave 59.4 to 64.5 ps
 in ``top_route_6``). The head stands beside the pin and is the only

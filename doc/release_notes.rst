@@ -140,25 +140,24 @@ These changes are on the main branch and not yet released. The flow
 changed for the top's three misses (``port_route_5``, ``top_route_7``, on
 the RTL of release 1.0), and the RTL then changed as listed below. Both
 levels were laid out again with all of it, the partition in
-``port_route_7`` and the top in ``top_route_10``; the README gives their
+``port_route_7`` and the top in ``top_route_11``; the README gives their
 figures. For the chip team:
 
 - The pins, the supplies and the views' kinds are unchanged. The outline
   grew with the partition's synthesis: the top is 617.1 x 196.6 um
   (121,300 um2) and the partition 145.0 x 128.0 um.
 - The noc_clk insertion falls: the trunk reaches the partition pins at
-  209 to 216 ps on global route's wires, the partition's latest register
+  200 to 216 ps on global route's wires, the partition's latest register
   is 368.0 ps behind its pin instead of 387.1 ps, and the latest register
-  of the hierarchy is at 573.1 ps instead of 640.3 ps. The Liberty views
+  of the hierarchy is at 576.1 ps instead of 640.3 ps. The Liberty views
   carry the new figures, and the partition's views are tabled over the
   slew at its ``noc_clk`` pin.
 - The register bus inside the top is a chain of repeaters both ways, and
   the register side sits at the west end beside its pins, which shortens
   the paths from the ``reg_`` pins.
-- Misses of ``top_route_10`` (README, Open): a crossing check on the NoC
-  reset synchroniser, whose first stage also feeds a scan lockup latch;
-  the clock slew at one register file's leaf buffer (77.7 ps at SS); and in
-  flat timing shift hold from register port inputs (-9.5 ps at SS).
+- In ``top_route_11`` the top's sign-off is open only on the partition's
+  size, and flat timing, the clock slew at SS (57.5 ps) and the skew pass.
+  The top's skew in shift is 98.2 ps against 100 (README, Open).
 
 RTL:
 

@@ -462,6 +462,16 @@ routing. RTL commits are those of this repository.
      - 0
      - 0
      - cell area 3,732 um2; crossings open (reset synchroniser into a lockup latch); flat spread 77.4 / 82.0 ps; clock slew 77.7 ps at SS open; flat shift hold -9.5 ps open
+   * - ``top_route_11`` (`top_route_11.rst`_)
+     - 8cdcd63
+     - nap_top
+     - GDS from the scan stitch with two ECO rounds on port_route_7's views; sign-off, own checks
+     - +11.8 (sign-off, func SS)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - cell area 3,753 um2; SIGNOFF OPEN on the partition's size alone; flat spread 87.7 / 98.0 ps; clock slew 57.5 ps at SS; flat shift hold +18.8 ps at SS
    * - ``bench_4`` (`bench_4.rst`_)
      - 927df3d and 96affd0
      - nap_top RTL
@@ -517,3 +527,4 @@ routing. RTL commits are those of this repository.
 .. _port_route_7.rst: port_route_7.rst
 .. _top_route_9.rst: top_route_9.rst
 .. _top_route_10.rst: top_route_10.rst
+.. _top_route_11.rst: top_route_11.rst

@@ -327,9 +327,9 @@ foreach iterm [$port_net getITerms] {
 if {[llength [$port_net getITerms]] != 1} {
   error "the noc_clk pin net drives more than the trunk head"
 }
-# Each arm has its own buffer at the centre: one buffer driving both arms,
-# 86 um each to their middle repeaters, gave 58.5 ps of slew at SS there
-# (top_route_10).
+# Each arm has its own buffer at the centre. The 86 um wire to the arm's
+# middle repeater still gives the top's worst clock slew, 57.5 ps at SS in
+# top_route_11 (58.5 ps with one buffer for both arms).
 foreach side {west east} {
   set arm_x [set ${side}_x]
   set $side [tree_buffer trunk_$side $trunk_master $arm_x $row_y \

@@ -10,25 +10,20 @@ behind bit-sliced, time-slotted crossbars), the four destination tables
 (`fakeregfile_64x64`), the top divider, the reset controller and a register
 port on its own clock.
 
-![nap_top routed: four partitions on the south, buffer slices and tables in the band, 617.1 x 196.6 um (run top_route_10)](doc/images/nap_top_route.png)
+![nap_top routed: four partitions on the south, buffer slices and tables in the band, 617.1 x 196.6 um (run top_route_11)](doc/images/nap_top_route.png)
 
-The figures below come from layouts made on this machine with the flow of
-commit fec56e7: the partition `port_route_7` (from the placement of
-`port_route_6`) and the top `top_route_10` on its views, whose first ECO
-round ran the ECO script of 7fa21e3 (`runs/top_route_10.rst`), then the `signoff`
-command on each level and the project's own checks, the steps of `make
-signoff` run one by one. Later commits change the run records, the
-documents, `runs/signoff.csv`, `signoff/pending` and one scan stitching
-line that is not laid out yet. **The block is not signed off.** The
-partition passes every sign-off check but its size (69,392 cells against at
-most 39,000). The top passes setup and hold in every mode and corner and
-misses one crossing check, where the NoC reset synchroniser's first stage
-feeds a lockup latch, and `check-targets-nap_top` misses the clock slew at
-one register file's leaf buffer (77.7 ps at SS against 60). Each miss is a
-row of `signoff/pending`, and Open below gives its cause. Flat timing
-misses shift hold from register port inputs by 9.5 ps, which the top's own
-sign-off passes. The clock reports give 48 verdicts, all PASS, and the
-hand-off views were built.
+The figures below come from layouts made on this machine: the partition
+`port_route_7` (flow of 5ff6116, from the placement of `port_route_6`) and
+the top `top_route_11` on its views (flow of d51d1ee from the scan stitch
+on, `runs/top_route_11.rst`), then the `signoff` command on each level and
+the project's own checks, the steps of `make signoff` run one by one.
+Later commits change only `signoff/pending`, `runs/`, the documents and one
+comment in `flow/nap_top/cts.tcl`. **The block is not signed off.** The
+partition passes every sign-off check but its size (69,392 cells against
+at most 39,000), the one row of `signoff/pending`, and the top is open only
+on that row, through its `levels` check. The top passes every other
+sign-off check. Flat timing, `check-targets`, the scan shift and the clock
+reports (48 verdicts, all PASS) pass, and the hand-off views were built.
 
 Release 1.0 is commit 6155d77 (`release_1`, below). It is not signed off
 either, and the release notes list everything that changed since.
@@ -92,8 +87,8 @@ route is the longest serial step.
 
 ## Targets and results
 
-Figures come from `port_route_7` and `top_route_10` (`runs/`), laid out at
-fec56e7, unless another run is named. Timing is at SS with 5% derates and
+Figures come from `port_route_7` (flow of 5ff6116) and `top_route_11`
+(flow of d51d1ee) in `runs/`, unless another run is named. Timing is at SS with 5% derates and
 the specification's uncertainty; sign-off figures are from `signoff run`.
 
 | target | specification | result | run |
@@ -106,58 +101,45 @@ the specification's uncertainty; sign-off figures are from `signoff run`.
 | credit-flit share, two-way traffic | well under 1% (plan) | 1.9% (open) | sign-off bench |
 | partition setup and hold | no negative slack | setup +41.5 ps, hold +4.9 ps (worst over func and shift, SS, TT and FF) | `port_route_7` |
 | partition slew, capacitance | Liberty and SDC limits | pass | `port_route_7` |
-| top setup and hold | no negative slack | setup +18.1 ps, hold +9.7 ps (worst over func and shift, SS, TT and FF) | `top_route_10` |
-| register reads at SS | every read returns the register | return bits pass setup: partition 3's worst +58.6 ps, partition 0's acknowledge +85.8 ps | `top_route_10` sign-off |
-| top slew | Liberty and SDC limits | pass (electrical, 13 of 13) | `top_route_10` |
+| top setup and hold | no negative slack | setup +11.8 ps at SS and +116.6 ps at TT, hold +10.0 ps (worst over func and shift, SS, TT and FF) | `top_route_11` |
+| register reads at SS | every read returns the register | return bits pass setup: partition 3's worst +33.7 ps, partition 0's acknowledge +99.6 ps | `top_route_11` sign-off |
+| top slew | Liberty and SDC limits | pass (electrical, 13 of 13) | `top_route_11` |
 | partition size | about 26,000 cells | 69,392 counted by sign-off, buffers and ties aside (75,325 synthesized; open) | `port_route_7` |
-| block size | about 122,000 placed cells | 365,455 placed (4 x 84,602 in the partitions, 27,047 at the top; 313,000 before scan, tree and hold cells) (open) | `port_route_7`, `top_route_10` |
+| block size | about 122,000 placed cells | 365,726 placed (4 x 84,602 in the partitions, 27,318 at the top; 313,000 before scan, tree and hold cells) (open) | `port_route_7`, `top_route_11` |
 | partition utilization | 62% as placement starts | 62.22% (core 142.9 x 125.8 um) | `port_route_7` |
 | partition die | at most 18,600 um2 | 18,563 um2 (145.044 x 127.980 um) | `port_route_7` |
-| top die | at most 121,500 um2 | 121,299 um2 (617.112 x 196.560 um) | `top_route_10` |
-| channels | at most 10 um | 8.03 um | `top_route_10` |
-| SLVT share | at most 35% | partition 5.97%, top 13.60% | check-targets |
+| top die | at most 121,500 um2 | 121,299 um2 (617.112 x 196.560 um) | `top_route_11` |
+| channels | at most 10 um | 8.03 um | `top_route_11` |
+| SLVT share | at most 35% | partition 5.97%, top 13.44% | check-targets |
 | insertion, partition alone | (the plan's budget: 340 ps mean, 370 ps latest) | 368.0 / 357.4 / 344.2 ps latest (noc_clk / clk_div2 / clk_div4), 338.5 ps mean (noc_clk) from its pin | `port_route_7` |
-| insertion from the top pin | 595 ps noc_clk, 714 ps divided | 573.1 ps noc_clk (partition registers; the top's own 560.1 ps), 569.0 ps clk_div2, 531.0 ps clk_div4, over the whole hierarchy | `make flat-timing` |
+| insertion from the top pin | 595 ps noc_clk, 714 ps divided | 576.1 ps noc_clk (partition registers; the top's own 564.4 ps), 577.3 ps clk_div2, 533.5 ps clk_div4, over the whole hierarchy | `make flat-timing` |
 | skew within a partition | 80 ps | 53.3 ps over all register clock pins | `port_route_7` |
-| skew across the hierarchy | 100 ps | top registers 39.6 / 35.3 ps (all / worst path) in func, 59.9 / 53.8 ps in shift; whole hierarchy 77.4 ps over all registers in func and 82.0 ps in shift | check-targets, flat timing |
-| clock slew | 60 ps at TT (kit), built for SS | partition 32.2 ps; top 77.7 ps at SS at one register file's leaf buffer (open), 72.7 ps there at TT; sign-off's clocks check passes at both levels | sign-off, check-targets |
-| static IR drop | 1.5% a level | partition 0.58%, top 0.79% | sign-off |
+| skew across the hierarchy | 100 ps | top registers 46.7 / 40.3 ps (all / worst path) in func, 98.2 / 95.1 ps in shift; whole hierarchy 87.7 ps over all registers in func and 98.0 ps in shift | check-targets, flat timing |
+| clock slew | 60 ps at TT (kit), built for SS | partition 32.2 ps; top 57.5 ps at SS at a trunk arm's repeater, 55.4 ps at TT; sign-off's clocks check passes at both levels | sign-off, check-targets |
+| static IR drop | 1.5% a level | partition 0.58%, top 0.76% | sign-off |
 | DRC, LVS, antenna | as a stock block | partition drc and lvs pass, 0 routing violations; top drc and lvs pass, 0 routing violations | sign-off |
 | dividers in phase, four-state reset | shown in Icarus | pass (every control output known, all five dividers in phase, 8-cycle reset) | `make reset-sim` |
 | reset from a random start state | outputs low 7 cycles after the fall | 0 of 500 random power-up states fail | `make bench-reset-start` |
 | scan shift | every chain | partition 16 of 16, top 72 of 72 chains on the routed netlists | own scan simulation |
-| flat timing | no negative slack, every endpoint constrained | fails on shift hold from register port inputs: -9.5 ps at SS on 6 endpoints, -0.7 ps at TT on 3 (open); setup passes (+15.9 ps at SS), functional hold passes, and every endpoint is constrained at SS, TT and FF | `make flat-timing` |
-| power | (estimate) | partition 20.7 mW; top 208.5 mW with the four partitions (TT, workload) | sign-off |
-| sign-off | SIGNOFF PASS | Partition: SIGNOFF OPEN (26 passed; open: size). Top: SIGNOFF FAIL in the run (27 passed; crossings failed, levels open on the partition's size); with the crossing's row in `signoff/pending`, crossings and levels read OPEN (`--only crossings,levels`) | both levels |
+| flat timing | no negative slack, every endpoint constrained | pass: setup +9.6 ps at SS, hold +4.3 ps at FF (shift) and +4.8 ps (func), shift hold +18.8 ps at SS; every endpoint constrained at SS, TT and FF | `make flat-timing` |
+| power | (estimate) | partition 20.7 mW; top 208.6 mW with the four partitions (TT, workload) | sign-off |
+| sign-off | SIGNOFF PASS | Partition: SIGNOFF OPEN (26 passed; open: size). Top: SIGNOFF OPEN (28 passed; open: levels, on the partition's size) | both levels |
 
 ## Open
 
-Each item is a row of `signoff/pending` with its figure and cause, unless
-noted.
+The partition's size is the one row of `signoff/pending`; the other
+items are not sign-off misses.
 
 - Partition size: 69,392 cells counted by sign-off against at most 39,000
   (the specification's 26,000), and about 313,000 in the block against its
   122,000. Most of the partition is storage that the rates need, with
   `RX_DEPTH` at its floor of 8; no logic is added or cut to reach the
   figure.
-- Top crossings: the NoC reset synchroniser's first stage
-  (`u_rst_ctl.u_noc_sync.meta`) feeds the lockup latch of scan chain 64
-  besides its second stage. The stitch's swap that keeps a chain from
-  starting on a synchroniser moved it to second place, the last noc_clk flop
-  before the chain takes clk_div2. The scan input path is dead in
-  functional mode. The stitch script lets such a stage change place with
-  the first flop from 4fa2740, which is not laid out yet
-  (`runs/top_route_10.rst`).
-- Top clock slew at SS: 77.7 ps at the leaf buffer of one register file
-  (`u_slice2_u_ram2_u_macro_clock/A`, 72.7 ps at TT), against 60 ps;
-  `check-targets-nap_top` fails on it. The buffer hangs on the level above
-  the nearest clk_div2 leaf, which after leaf padding drives 13 pads and two
-  such buffers over 40 um.
-- Flat timing: shift hold at SS misses by 9.5 ps on 6 register port inputs
-  into the register side (-0.7 ps at TT on 3). The flat input budget counts
-  from the hierarchy's mean noc_clk register, about 75 ps before the
-  register side's shift clock; the top's sign-off, which counts from its own
-  registers, passes (`flat_timing`).
+- Thin margins at the top, each passing: skew in shift is 98.2 ps against
+  100 (the register side's shift clock leads the band's clk_div2 registers),
+  flat shift hold is +4.3 ps at FF, and the worst clock pin, a trunk arm's
+  first repeater, reads 57.5 ps against 60 at SS (`runs/top_route_11.rst`).
+  The register side's shift clock cannot move far in either direction.
 - Credit flits take 1.9% of the links in the two-way workload, over the
   plan's 1% (not a sign-off item).
 - Surviving mutants: at the top 9 (a room check whose inverted bit cannot
