@@ -71,7 +71,7 @@ Detailed routing took 917 s with no violation. The two ECO rounds placed
 Sign-off
 --------
 
-``make signoff-nap_top SIGNOFF="signoff run --record"`` (2,500 s)::
+``make signoff-nap_top SIGNOFF="signoff run --record"`` (about 2,500 s)::
 
     PASS  crossings    8 of 8 items passed, 86 s
     PASS  slack        36 of 36 items passed, 453 s
